@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan against the
+requirements added cases S1 to S5. Each row gives the failing case, the fix now
+in the plan (Design plan) or the interface (Interface), and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Refinement block by block over all 1,024 vectors fetched each window
+       four times: 233 KB a CTU, 121% of the read port.
+     - Candidates are the outer loop of a quadrant, so each window is fetched
+       once. The 32x32 sums use 64 accumulators.
+     - ``workload``: ``refill_bytes_per_ctu`` and ``axi_busy_pct``
+   * - R2
+     - high
+     - All partitions finish coarse search together and refine together,
+       69 bytes a cycle against 28 left after the sweep.
+     - At most ``SEARCH.slots`` partitions refine at once (default 3).
+     - ``workload`` with all eight partitions started together: every CTU's
+       cycles
+   * - R3
+     - high
+     - The last 8x8 CU, the 16x16 CU and the 32x32 CU closed in one cycle, so
+       the last of 12 words left 18 cycles after its SAD.
+     - CUs of a partition close at least 4 cycles apart; the collector serves
+       whole CUs round-robin.
+     - Assertions in ``part_rank`` (spacing) and ``top_collect`` (latency),
+       in every run
+   * - R4
+     - high
+     - An 8x8 glyph whose match is outside its quadrant's 16 candidates is
+       never refined.
+     - None within 58,000 cycles a CTU. Every CU is refined around the best
+       16 of its 32x32 region; the reading stays an open point.
+     - ``directed``: repeated 8x8 glyph, result against the model
+   * - R5
+     - high
+     - A vector into the current CTU passed the order check; its refill waited
+       forever. A done test during the sweep made lists depend on message
+       timing.
+     - Rule-based checker only; the current CTU is never reachable; refills
+       wait for CTU-done.
+     - ``directed``: pattern repeated inside a CTU; ``late_done``: results
+       unchanged
+   * - R6
+     - medium
+     - Coarse ties went to the first position evaluated, which depends on the
+       join band and so on read latency.
+     - Ties go to lower cost, then to the raster order of the position.
+     - ``axi_latency``: the same CTUs at two latencies give identical words
+   * - R7
+     - high
+     - Partitions 0 and 1 carry 300 CTUs; at 64,000 cycles a CTU a picture
+       takes 19.2 M cycles.
+     - Budget 58,000 cycles a CTU at 16 lanes.
+     - ``workload``: ``ctu_lane_cycles`` against 928,000
+   * - R8
+     - medium
+     - Last CTU row: the lower quadrants had no list, and their SADs read
+       decimated rows 270 and 271.
+     - Lower quadrants compare only their rows inside the plane; a last-row
+       CTU reports 62 CUs.
+     - ``directed``: last-row CTU, word count and values
+   * - R9
+     - medium
+     - A core reset with reads outstanding took old beats as new data.
+     - The read interconnect is reset with ``core_rst_n``; ``CTRL.fetch_stop``
+       and ``STATUS.axi_idle`` let software quiesce.
+     - ``resets``: reads outstanding across a core reset, and after quiesce
+   * - R10
+     - medium
+     - A 1% / 2% IR split failed at the top with point sources.
+     - 0.6% partition, 2.4% top, bumps as 16 um pads at 50 um a rail.
+     - Sign-off IR at both levels; the sum of both levels' drops
+   * - R11
+     - medium
+     - A 30 um spine broke the 10 um limit on gaps between partitions.
+     - 10 um spine, die about 1,080 x 280 um.
+     - Floorplan check: every gap at most 10 um
+   * - R12
+     - medium
+     - Six lanes form no group of four; twenty need 1.25 inserts a cycle.
+     - ``LANES`` is 8 or 16 in the RTL.
+     - Synthesis and bench at the chosen value
+   * - S1
+     - high
+     - Three partitions hold all slots and wait for CTU (1,0), whose
+       partition needs a slot to finish it.
+     - A slot is granted only when every CTU that the partition's CTU may
+       reference is done.
+     - Unit test of ``top_fetch``; ``workload``
+   * - S2
+     - high
+     - A cached tile, or a late CTU-done message, carries over into the next
+       picture.
+     - A ``pic_start`` descriptor waits until every accepted CTU is done, then
+       clears the tracker and every tile tag.
+     - ``picture_change``: second picture with other tiles
+   * - S3
+     - high
+     - The CTU input order was undefined; column-first order can hang the
+       port and raster order serializes the partitions.
+     - Input order by ascending ``K(x, y)`` (Interface, CTU input order).
+     - Every run sends CTUs in that order
+   * - S4
+     - medium
+     - A legal coarse position has a window that enters the current CTU, and
+       the legality of refined vectors was open.
+     - Each refined vector is checked for each CU; only reachable parts of a
+       window are fetched.
+     - ``directed``: coarse vector (-32, 0) for the upper-left quadrant
+   * - S5
+     - medium
+     - Windows on a 16-sample strip grid take 2,560 bytes for even columns;
+       content on a 16-sample grid misses 2160p60.
+     - 8-sample strips of four rows a word; every window is 1,920 bytes. The
+       tile-cache word becomes 8 samples by 2 rows, bank
+       ``(strip mod 4) + 4 * (row pair mod 2)``.
+     - ``workload``: ``refill_bytes_per_ctu`` of 122,880 with no reuse
+
+The architecture changes of S1 to S5 (slot condition, picture start, input
+order, per-CU legality, strip format and bank map) were checked against the
+same budgets: the cycle and read budgets in the plan use the 1,920-byte window,
+and the bank map keeps one read of all eight banks for 4 strips by 4 rows.

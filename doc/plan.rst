@@ -1,0 +1,370 @@
+abashiri-ibc design plan
+========================
+
+abashiri-ibc searches block vectors for HEVC screen-content intra block copy,
+for one encode pipe at 3840x2160 and 60 pictures a second. Eight identical
+search partitions (``ibc_part``, instances ``u_part0`` to ``u_part7``) each take
+the CTUs of one CTU row in flight, and the top level (``ibc_top``) dispatches
+CTUs, tracks which CTUs are reconstructed, fetches from the frame store and
+collects the results. The block runs at 1.05 GHz on ASAP7 with LVT and RVT
+cells only. The ports, registers and data formats are in the interface
+document (Interface).
+
+Search
+------
+
+Vectors may point at any reconstructed, pre-loop-filter area of the current
+picture that the reach rules allow (Interface, Reach of a vector). Search is
+on luma, with 64x64 CTUs and wavefront-parallel rows. Partition ``p`` searches
+the CTUs of every row ``y`` with ``y mod 8 = p``, one CTU at a time.
+
+A CTU has 84 CUs: four 32x32 CUs (the quadrants), sixteen 16x16 and sixty-four
+8x8, each level in z-order. A CU that does not lie wholly inside the picture
+is neither searched nor reported.
+
+Coarse search
+~~~~~~~~~~~~~
+
+Pre-analysis keeps the source picture decimated 8:1 in each direction in the
+frame store (480 x 270 bytes at 3840x2160). The top reads it band by band
+(8 decimated rows a band) and broadcasts it to all partitions. The current
+CTU's own 8x8 decimated block ``C`` is fetched by its partition in two beats.
+
+* ``n`` is the number of the CTU's decimated rows inside the plane,
+  ``min(8, H/8 - 8y)``. Upper quadrants compare rows 0 to ``min(4, n) - 1``
+  of their 4x4, lower quadrants rows 4 to ``n - 1``. In the last row of a
+  2160-row picture ``n`` is 6, so the lower quadrants compare two rows. A
+  quadrant with no row to compare has no list.
+* A position (px, py) is the top-left of an 8x8 decimated block. It is valid
+  when ``0 <= px <= W/8 - 8`` and ``0 <= py <= H/8 - n``.
+* The SAD of quadrant (qx, qy) at (px, py) is the sum of
+  ``|C[r][c] - D[py + r][px + c]|`` over its compared rows ``r`` and the
+  columns ``c = 4qx`` to ``4qx + 3``.
+* The quadrant's reference block covers luma columns ``8(px + 4qx)`` to
+  ``+31`` and the luma rows of its compared rows. The position enters the
+  quadrant's list only if that block is legal.
+* Each quadrant keeps its best 16 positions, ordered by SAD, then by row
+  ``py``, then by column ``px``. The order of evaluation never matters.
+
+The sweep wraps from the last band to band 0 and never stops while a
+partition needs it. A band is ``2 W_c`` beats of 4 decimated columns by 8
+rows; the top sends at most one beat every ``ceil(128 / LANES)`` cycles (8 at
+16 lanes). A partition joins at a band boundary and stays for ``R + 1``
+bands. The first band only fills its previous-band buffer. While beat ``k`` of
+band ``b`` streams, the partition completes the positions with ``px`` from
+``4k - 7`` to ``4k - 4`` and ``py`` from ``8b - 7`` to ``8b``. The positions
+that belong to the first band are completed when that band comes round again
+as the last one, so every valid position is evaluated exactly once. Each beat
+gives 32 positions, or 128 quadrant SADs of 16 absolute differences, which is
+8 cycles of 16 lanes.
+
+Refinement
+~~~~~~~~~~
+
+Each quadrant's candidates are refined at full resolution. We read the
+requirement "refinement around the best 16 candidates for each CU from 8x8 to
+32x32" as refinement of every CU around the best 16 candidates of its 32x32
+region. Lists of their own for each 16x16 and 8x8 CU would cost 49,152
+refinement cycles and about 87,000 cycles a CTU against the budget of 58,000,
+and at 8:1 an 8x8 CU is a single decimated sample, which cannot rank
+positions. This reading is an open point of the specification.
+
+For each quadrant with a list, for each candidate (px, py), the coarse vector
+is ``V = (8px - 64x, 8py - 64y)``. For each 16x16 block of the quadrant that
+holds a CU inside the picture, in z-order, and for each offset ``dy`` from -4
+to 3 (outer) and ``dx`` from -4 to 3 (inner), the vector is
+``v = V + (dx, dy)``:
+
+* the partition forms the SAD of each 8x8 sub-block at ``v``, their sum for
+  the 16x16 CU, and, once the fourth block is done, the 32x32 sum at ``v``
+  from 64 accumulators (one per offset),
+* each CU that is inside the picture and whose reference block (the CU moved
+  by ``v``) is legal is offered the vector with
+  ``cost = SAD + lambda * (bits(vx - mvp_x) + bits(vy - mvp_y))``, where
+  ``bits(d) = 1 + 2 * bitlen(|d|)``, ``bitlen(0) = 0`` and
+  ``bitlen(m) = floor(log2 m) + 1``.
+
+Candidates lie on an 8-sample grid and the offsets span exactly 8 samples, so
+no CU is offered one vector twice. Every refined vector is checked for each CU
+on its own, so a vector that is illegal for the 32x32 CU can still serve one
+of its 8x8 CUs.
+
+Each CU keeps its best four vectors, ordered by cost (19 bits, never
+saturated inside), then ``vy``, then ``vx`` (signed), which is the raster
+order of the reference position. Neither the join band nor refill latency can
+change a result, so the reference model and the RTL agree bit for bit.
+
+Windows
+~~~~~~~
+
+A candidate's window is the 39x39 luma area that its quadrant's 1,024 vectors
+read: columns ``64x + 32qx + Vx - 4`` to ``+38`` and the rows alike. Only the
+parts that lie in reachable CTUs inside the picture are fetched, because the
+rest may not be reconstructed before these results are used. A vector whose
+reference block is not legal for a CU is never ranked for it, so the pixels
+that such a vector would read are never needed.
+
+The frame store keeps reconstructed tiles in 8-sample strips, four rows to a
+32-byte word (Interface, Frame store). A window starts at ``8i - 4`` in both
+directions, so it always spans 6 strips of 10 words, 1,920 bytes.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``part_ctu_buf``
+     - The current CTU in two 64x256 SRAMs (left and right 32 columns)
+   * - ``part_dec_buf``
+     - Two 256x64 SRAMs. In the coarse phase the previous decimated band,
+       one column of 8 rows a word, even and odd columns in different SRAMs.
+       In refinement the 64 accumulators of the 32x32 sums, in ping-pong
+   * - ``part_tile_cache``
+     - Eight 256x128 SRAM banks holding eight 64x64 tiles, with tags and a
+       valid bit for each strip word
+   * - ``part_fetch``
+     - Turns a window's missing reachable words into refill bursts, prefetches
+       the next candidate's window, and fetches the decimated block
+   * - ``part_check``
+     - The reach rules as a table of reachable columns for each CTU row, and
+       legality queries on reference blocks
+   * - ``part_coarse``
+     - Sweep window, coarse positions and the four top-16 lists
+   * - ``part_refine``
+     - Refinement order, window requests, tile-cache and CTU-buffer addresses
+   * - ``part_align``
+     - The eight 128-bit bank words rotated to the vector's alignment into the
+       lanes
+   * - ``part_lane`` (x ``LANES``)
+     - 16 absolute differences and their adder tree
+   * - ``part_rank``
+     - Cost, top-4 insert (one candidate a cycle), result words
+
+A SAD lane computes 16 absolute differences and their sum. In the coarse phase
+a lane computes one 4x4 quadrant SAD a cycle. In refinement a lane covers two
+rows of 8 samples, so four lanes form one 8x8 sub-block and 16 lanes one
+16x16 block at one offset a cycle: 64 cycles a block, 256 a candidate, 16,384
+for a CTU with full lists. ``LANES`` is a parameter of the RTL package; the
+RTL supports 8 and 16. At 8 lanes every phase takes twice the cycles.
+
+The tile cache word is 8 samples by 2 rows of one strip. Bank
+``(strip mod 4) + 4 * (row pair mod 2)`` at address
+``slot * 32 + (row pair / 2) * 2 + strip / 4`` holds it. One read of all eight
+banks then gives 4 strips by 4 rows at any strip and row-pair alignment, also
+across a tile edge, and one refill beat (8 samples by 4 rows) is two words in
+two banks, written in one cycle. The SRAMs have no write mask, so every write
+is a whole word.
+
+The CUs of a 16x16 block close (receive their last candidate) in order: the
+four 8x8 CUs, the 16x16 CU, and after the fourth block the 32x32 CU. No two
+CUs of a partition close within 4 cycles of each other, and ``part_rank``
+asserts it.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``top_dispatch``
+     - CTU input: descriptor and luma to partition ``y mod 8``; picture start
+   * - ``top_track``
+     - Done columns of each CTU row, fed by CTU-done messages
+   * - ``top_fetch``
+     - Fetch arbiter over the sweep and the partitions, and the refinement
+       slots
+   * - ``top_axi``
+     - AXI4 read master, 256-bit, IDs per partition and for the sweep
+   * - ``top_collect``
+     - Result collector, eight partition channels to one 64-bit port
+   * - ``top_regs``
+     - Register port on ``reg_clk``, configuration, status and the crossings
+       to ``core_clk``
+
+The top has no SRAM. Read data goes to all partitions on one 256-bit broadcast
+bus, with a valid for each partition's own fetches and a shared valid for
+sweep beats. Sweep beats are paced from a small FIFO, so a partition never
+holds the broadcast back.
+
+The fetch grant is a wavefront compare and a round-robin over eight partitions
+and the sweep in one cycle. The compare (is the requested tile's CTU done) is
+registered one cycle ahead, so the grant cycle holds only the round-robin. A
+refill is granted only for a done CTU, so it may wait for the front end but
+never reads stale data.
+
+Refinement slots cap the read bandwidth. At most ``SEARCH.slots`` partitions
+(default 3) refine at once, and a partition gets a slot only when every CTU
+that its CTU may reference is done: the rows from ``max(tile_y0, slice_y)`` to
+``y - 1`` done through column ``min(x + y - ry, tile_x1)``, and row ``y`` done
+through ``x - lag``. A slot holder then never waits on another partition's
+search. Without that condition three partitions could hold the slots while
+waiting for a CTU that only the fourth, slotless partition can finish.
+
+Budgets
+-------
+
+Cycle budget
+~~~~~~~~~~~~
+
+A picture at 60 a second lasts 17.5 M cycles of 952 ps. Partitions 0 and 1
+carry five CTU rows of 60 CTUs (300 CTUs), so a CTU may take at most 58,333
+cycles. We budget 58,000 at 16 lanes. Search time scales as ``16 / LANES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Phase (16 lanes)
+     - Cycles
+   * - Wait for the next band boundary
+     - up to 960
+   * - Coarse: 35 bands x 120 beats x 8 cycles
+     - 33,600
+   * - Refinement: 16,384 at the full lane rate, refill-bound below
+     - up to 17,100
+   * - Ranking, result drain, CTU change
+     - 1,000
+   * - Total, worst case
+     - 52,660
+
+The locked goal for the workload run is ``ctu_lane_cycles`` (a CTU's cycles
+times ``LANES``) at most 928,000, which is 58,000 cycles at 16 lanes.
+
+Read bandwidth
+~~~~~~~~~~~~~~
+
+The port carries 32 bytes a cycle at its peak, and we plan on 80% of that
+(25.6). The sweep takes 3,840 bytes a band in 960 cycles, 4 bytes a cycle.
+With no tile reuse a CTU reads 64 windows of 1,920 bytes, 122,880 bytes. A
+slot then gets ``(25.6 - 4) / 3 = 7.2`` bytes a cycle, and the refills of a
+CTU take 17,067 cycles, just above the 16,384 of the lanes. Averaged over a
+CTU, eight partitions need ``8 x 122,880 / 58,000 = 16.9`` bytes a cycle,
+so the port is about 65% busy with the sweep. Screen content repeats, and
+the tile cache lowers this.
+
+When all eight partitions start a CTU in the same cycle, which the workload
+run does, every partition ends its coarse search at about the same time and
+refinement queues on the slots. That start-up CTU takes longer than the
+steady-state budget above, because the partitions no longer overlap their
+coarse and refinement phases. The workload measures it, and the runs record
+gives the figure.
+
+Result latency
+~~~~~~~~~~~~~~
+
+A CU's four words must reach the east edge within 10 cycles of its last fine
+SAD. Each partition has its own result channel across the spine, and the CUs
+of one partition close at least 4 cycles apart, so the only shared point is
+the east port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Cost
+     - 1
+   * - Top-4 insert
+     - 1
+   * - Partition output register
+     - 1
+   * - Spine registers
+     - up to 2
+   * - Collector arbitration and output register
+     - 2
+   * - First word / fourth word at the east edge
+     - 7 / 10
+
+The collector serves whole CUs round-robin, so a CU that meets others at the
+port waits 4 cycles for each CU ahead of it. An assertion at each level checks
+its share.
+
+Area
+~~~~
+
+The twelve SRAMs of a partition cover 15,752 um2: eight 256x128 of
+16.72 x 84 um (11,236), two 256x64 of 16.72 x 42 um (1,404) and two 64x256 of
+33.25 x 46.8 um (3,112). The first estimate of 38,000 cells is about
+5,000 um2. At 62% utilization (cells, taps and macros over the core) the core
+needs about 33,500 um2, so the partition starts at about 260 x 130 um and is
+resized from the first synthesis.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+By the SRAM estimates (256x128 4.0 mW, 256x64 2.5 mW, 64x256 3.0 mW) a
+partition's SRAMs take 43 mW. We estimate about 100 mW a partition and 0.85 W
+for the block, about 2.8 W/mm2. The 3% static drop a rail is shared as 0.6%
+inside the partition, which is fed over M6 straps across its whole area, and
+2.4% at the top, which carries the whole block's current from the bumps. We
+assume the chip feeds M9 from bumps at a 50 um pitch a rail, each a 16 um pad
+on the M9 straps, and sign-off takes those pads as the power sources.
+
+Floorplan
+---------
+
+* Partition: a rectangle of about 1:2 (about 260 x 130 um), every pin on the
+  long edge that faces the spine, grouped by interface. The eight tile SRAMs
+  stand along the far edge as four facing pairs (MY and R0), and each pair's
+  channel holds the rotation into the lanes. The CTU and decimated-buffer
+  SRAMs sit at the ends of that band. Lanes, ranking and control sit between
+  the macros and the pins.
+* The band of the partition nearest the spine, a third of its height,
+  carries no partition M6 wire except power straps. The top uses these bands
+  for the read-data broadcast and the result buses, about 1,300 tracks over
+  each row of partitions.
+* Top: about 1,080 x 280 um. Two rows of four partitions with 10 um channels.
+  The upper row is mirrored (MX), so both rows face a 10 um horizontal spine
+  that holds the top logic (about 2,900 um2 of cells, 27% of the spine). The
+  AXI pins spread over the west end of the spine and the two reserved bands.
+  The CTU and CTU-done pins are on the north edge, the results on the east
+  edge, and the register port, scan, clocks and resets on the south edge. The
+  north and south interfaces reach the spine on M7 over the partitions, which
+  never use M7.
+* Layers: partitions M1 to M6, top signals to M7, M8 and M9 power.
+
+Clocks, resets and test
+-----------------------
+
+* ``core_clk`` enters at the south centre, runs up the channel between the
+  second and third partitions to the spine centre, then along the spine to
+  the eight partitions. Each partition builds its own tree, its latency is
+  carried in its timing model, and the top balances its own registers
+  against it. A flat timing run across both levels checks the result.
+* ``reg_clk`` clocks only the register port and its side of the crossings.
+  The registers cross to the core by a toggle handshake that repeats
+  continuously, and status bits come back through two-flop synchronizers.
+* Clock gates (ASAP7 ICG cells behind a wrapper): one for each lane group of
+  four lanes, the rank lists, and each SRAM's clock.
+* Every flop is reset synchronously or not at all, because no ASAP7 scan flop
+  has an asynchronous reset. Only the two reset synchronizers use the
+  asynchronous-reset flop, and they stay off the scan chains.
+* Scan: flops are swapped for scan flops after the floorplan and stitched by
+  location after the first global placement, at most 450 flops a chain
+  against the limit of 500. The partitions' chains come out to top ports
+  directly, and the ``reg_clk`` flops have chains of their own. In shift mode
+  both clocks run at 10 ns with ``scan_en`` high.
+* Library: a script copies the kit's ASAP7 views without any SLVT file into
+  the build folder, and the flow and sign-off use only that copy. A project
+  script checks that no netlist or GDS at either level holds an SLVT cell.
+
+Critical paths
+--------------
+
+* SAD adder tree: the absolute differences are registered, then the 16-input
+  tree.
+* Fetch grant: eligibility registered one cycle ahead, round-robin and grant
+  in the next.
+* Top-4 insert: four comparators in parallel against the stored list, one
+  insert a cycle.
+* Coarse top-16 insert: ``LANES / 4`` candidates a cycle for each quadrant.
+* The broadcast and result buses across 1 mm: register stages at the spine,
+  at most two on the result path.
