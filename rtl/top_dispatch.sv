@@ -1,0 +1,216 @@
+// CTU dispatcher that sends each CTU to partition y mod 8 and applies the pic_start rule.
+module top_dispatch
+  import ibc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic ctu_valid,
+  output logic ctu_ready,
+  input  logic [127:0] ctu_data,
+
+  output logic [7:0] part_valid,
+  input  logic [7:0] part_ready,
+  output logic [127:0] part_data,
+  input  logic [7:0] part_busy,
+
+  input  logic pic_start_ok,
+  output logic ctu_accept,
+  output logic [5:0] accept_x,
+  output logic [5:0] accept_y,
+  output logic pic_clear,
+
+  output logic [19:0] recon_base,
+  output logic [19:0] dec_base,
+
+  output logic [8*6-1:0] desc_x,
+  output logic [8*6-1:0] desc_y,
+  output logic [8*6-1:0] desc_tile_x1,
+  output logic [8*6-1:0] desc_tile_y0,
+  output logic [8*6-1:0] desc_slice_y
+);
+
+  localparam int DEPTH = 4;
+  localparam logic [8:0] LAST_BEAT = 9'd256;
+
+  // PORT READY
+  // The ready flop is set from the beat waiting at the port, which the source holds
+  // until the transfer, so a descriptor is taken only once its partition is free and
+  // the pic_start rule holds. The transfer is then the acceptance itself. Everything
+  // else sees the transfer one cycle later, from the port register.
+  logic ready_q;
+  logic ready_next;
+  logic transfer;
+  logic transfer_q;
+  logic [127:0] beat_q;
+  logic [8:0] beat_index;
+  logic [8:0] beats_taken;
+  logic [8:0] beats_next;
+  logic [7:0] occupied;
+  logic [2:0] port_part;
+  logic port_ok;
+  logic room;
+  logic [2:0] fifo_count;
+
+  assign port_part = ctu_data[8:6];  // ctu_y mod 8
+  // A pic_start descriptor also waits until every partition is free, so that the tag
+  // flush and the tracker clear never meet a CTU of the previous picture.
+  assign port_ok = !part_busy[port_part] && !occupied[port_part]
+                   && (!ctu_data[12] || (pic_start_ok && (part_busy == 8'd0) && (occupied == 8'd0)));
+  assign transfer = ctu_valid && ctu_ready;
+  assign beats_taken = beat_index + 9'(transfer_q);
+  assign beats_next = (beats_taken > LAST_BEAT) ? 9'd0 : beats_taken;
+  assign room = fifo_count + 3'(transfer_q) + 3'(ready_q) < 3'(DEPTH);
+
+  always_comb begin
+    if (beats_next == 9'd0) begin
+      ready_next = ctu_valid && port_ok && room;
+    end else if (beats_next == LAST_BEAT) begin
+      ready_next = room && !ready_q;
+    end else begin
+      ready_next = room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      transfer_q <= 1'b0;
+      beat_index <= 9'd0;
+    end else begin
+      ready_q <= ready_next;
+      transfer_q <= transfer;
+      beat_index <= beats_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_q <= ctu_data;
+  end
+
+  assign ctu_ready = ready_q;
+
+  // BEAT DECODE
+  ctu_desc_t desc;
+  logic desc_valid;
+  logic [2:0] desc_part;
+  logic [2:0] ctu_part;
+  logic unused_desc;
+
+  assign desc = ctu_desc_t'(beat_q);
+  assign desc_part = desc.ctu_y[2:0];
+  assign desc_valid = transfer_q && (beat_index == 9'd0);
+  assign unused_desc = ^{desc.zero, desc.mvp_y, desc.mvp_x, desc.lambda, desc.slice_x, desc.tile_y1, desc.tile_x0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctu_part <= 3'd0;
+    end else if (desc_valid) begin
+      ctu_part <= desc_part;
+    end
+  end
+
+  // BEAT FIFO
+  logic [127:0] fifo_data [DEPTH];
+  logic [2:0] fifo_part [DEPTH];
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic fifo_pop;
+
+  always_ff @(posedge clk) begin
+    if (transfer_q) begin
+      fifo_data[write_pointer] <= beat_q;
+      fifo_part[write_pointer] <= desc_valid ? desc_part : ctu_part;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      fifo_count <= 3'd0;
+    end else begin
+      if (transfer_q) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (fifo_pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      fifo_count <= fifo_count + 3'(transfer_q) - 3'(fifo_pop);
+    end
+  end
+
+  // A partition stays occupied from its descriptor until its busy flag is seen.
+  for (genvar p = 0; p < 8; p++) begin : g_occupied
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupied[p] <= 1'b0;
+      end else if (desc_valid && (desc_part == 3'(p))) begin
+        occupied[p] <= 1'b1;
+      end else if (part_busy[p]) begin
+        occupied[p] <= 1'b0;
+      end
+    end
+  end
+
+  // TRACKER EVENTS
+  // The clear is taken straight from the port register, so that a done message that
+  // arrives after the pic_start transfer is counted in the new picture.
+  assign ctu_accept = desc_valid;
+  assign accept_x = desc.ctu_x;
+  assign accept_y = desc.ctu_y;
+  assign pic_clear = desc_valid && desc.pic_start;
+
+  // PICTURE BASES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recon_base <= 20'd0;
+      dec_base <= 20'd0;
+    end else if (pic_clear) begin
+      recon_base <= desc.recon_base;
+      dec_base <= desc.dec_base;
+    end
+  end
+
+  // DESCRIPTOR COPIES
+  for (genvar p = 0; p < 8; p++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        desc_x[6*p +: 6] <= 6'd0;
+        desc_y[6*p +: 6] <= 6'd0;
+        desc_tile_x1[6*p +: 6] <= 6'd0;
+        desc_tile_y0[6*p +: 6] <= 6'd0;
+        desc_slice_y[6*p +: 6] <= 6'd0;
+      end else if (desc_valid && (desc_part == 3'(p))) begin
+        desc_x[6*p +: 6] <= desc.ctu_x;
+        desc_y[6*p +: 6] <= desc.ctu_y;
+        desc_tile_x1[6*p +: 6] <= desc.tile_x1;
+        desc_tile_y0[6*p +: 6] <= desc.tile_y0;
+        desc_slice_y[6*p +: 6] <= desc.slice_y;
+      end
+    end
+  end
+
+  // PARTITION OUTPUT
+  logic pin_transfer;
+
+  assign pin_transfer = |(part_valid & part_ready);
+  assign fifo_pop = (fifo_count != 3'd0) && ((part_valid == 8'd0) || pin_transfer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= 8'd0;
+    end else if (fifo_pop) begin
+      part_valid <= 8'd1 << fifo_part[read_pointer];
+    end else if (pin_transfer) begin
+      part_valid <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      part_data <= fifo_data[read_pointer];
+    end
+  end
+
+endmodule
