@@ -227,18 +227,26 @@ behind it. Raster order would serialize the partitions. A column-first order
 over eight rows can hang the port, because a CTU at its head may wait for a
 partition whose search needs a CTU that is still queued behind it.
 
-A descriptor with ``pic_start`` is accepted only once every CTU accepted since
-the previous ``pic_start`` has had its CTU-done message. When it is accepted the
+A descriptor with ``pic_start`` is accepted only once every partition is free
+and every CTU accepted since the previous ``pic_start`` has had its CTU-done
+message (in each CTU row, the done columns reach past the last column sent in
+that row). When it is accepted the
 tracker is cleared and every partition drops its cached tiles. A CTU-done
 message that arrives late therefore never marks a CTU of the next picture as
 done, and no partition ever reads a tile of the previous picture. A descriptor
 without ``pic_start`` while no picture is open is searched with nothing done, so
-it finds no vectors.
+it finds no vectors. A picture closes (``STATUS.pic_open`` falls and the tracker
+is cleared) when all ``W_c * R`` of its CTUs are done.
+
+The port takes a CTU's 257 beats back to back when the partition is free, and
+``ctu_ready`` is low for at least one cycle after the last beat of a CTU.
 
 CTU-done messages
 -----------------
 
-The front end sends one message for every CTU once its reconstructed luma
+The port takes a message at most every other cycle. A message taken in the
+cycle in which a ``pic_start`` descriptor is accepted, or later, counts in the
+new picture. The front end sends one message for every CTU once its reconstructed luma
 (before the loop filters) is in the frame store. Within a CTU row the messages
 must come in column order. The tracker keeps, for each row, the number of
 leading columns done. A message whose column is not that number is ignored and
@@ -369,7 +377,8 @@ block drops ``cfg_ack``. ``cfg_ack`` is low while ``reg_rst_n`` is asserted.
    * - 5
      - ``STATUS``
      - 0 ``axi_idle``, 1 ``pic_open``, 2 ``done_order_error``,
-       3 ``axi_error``, 15:8 partition busy
+       3 ``axi_error``, 15:8 partition busy, 23:16 partition holds a
+       refinement slot
      -
      - RO
      - Bits 2 and 3 are sticky
@@ -381,6 +390,9 @@ block drops ``cfg_ack``. ``cfg_ack`` is low while ``reg_rst_n`` is asserted.
      - Writing 1 clears the sticky bit
 
 Other addresses read as zero and ignore writes. Reserved bits read as zero.
+``STATUS.axi_idle`` is 1 when no read request waits at the port and no burst is
+outstanding. A request held back by ``CTRL.fetch_stop`` does not count. The
+sticky bits are also cleared by ``reg_rst_n``.
 
 The core works on its own copy of ``CTRL``, ``PIC_SIZE``, ``SEARCH`` and
 ``ADDR_HI``. The register side sends its values across continuously, one
