@@ -1,0 +1,25 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# A change of any tool version reruns every stage.
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version)
+
+# SYNTHESIS
+# synth_run LEVEL, TOP, FILES, SDC, BLACKBOXES, BLOCK_LIBS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= high
+synth_run = SYNTH_TOP=$(2) SYNTH_OUT=build/$(1) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_BLOCK_LIBS="$(6)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  $(SYNTH_TOOL) $(SYNTH_SCRIPT) > build/$(1)/synth.log 2>&1 \
+  || { tail -30 build/$(1)/synth.log; exit 1; }
+
+# Cell count, area and estimated slack from the synthesis log
+synth_summary = grep -E '^Note: \[FLOW-040\]' build/$(1)/synth.log || true
+
+# LAYOUT
+# pnr_run LEVEL, SCRIPT, LOG: one session of the layout tool on one script of the flow.
+pnr_run = LEVEL=$(1) $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(3) $(2) > /dev/null \
+  || { tail -30 $(3); exit 1; }
