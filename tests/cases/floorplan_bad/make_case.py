@@ -67,7 +67,8 @@ def main():
         blockages.append("- PLACEMENT + SOFT RECT ( %d %d ) ( %d %d ) ;" % tuple(um(v) for v in box))
 
     nets = ["- core_clk ( PIN core_clk ) %s ;" % " ".join("( chain_flop_%d CLK )" % i for i in range(flops))]
-    nets.append("- scan_in[0] ( PIN scan_in[0] ) ( chain_flop_0 SI ) ;")
+    nets.append("- scan_in[0] ( PIN scan_in[0] ) ( chain_flop_0 SI )\n"
+                "  + ROUTED M6 ( %d %d ) ( %d * ) ;" % (um(40.0), um(120.0), um(100.0)))
     for index in range(flops - 1):
         nets.append("- chain_%d ( chain_flop_%d QN ) ( chain_flop_%d SI ) ;" % (index, index, index + 1))
     nets.append("- scan_out[0] ( chain_flop_%d QN ) ( PIN scan_out[0] )\n"
@@ -94,6 +95,7 @@ def main():
         "the reserved M6 band",
         "1 scan chains are over the limit of 500 flops, the longest from scan_in[0] with 600",
         "1 signal nets are routed above M6",
+        "1 signal nets have M6 wires in the reserved band",
     ]
     with open(os.path.join(HERE, "expected.txt"), "w") as handle:
         handle.write("\n".join(expected) + "\n")

@@ -1,0 +1,166 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+
+THREADS ?= 4
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+export PLATFORM_DIR
+
+include tools/tools.mk
+
+# SOURCES
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+PART_FILES := $(call json_list,designs/ibc_part.json,["files"])
+TOP_FILES := $(call json_list,design.json,["files"])
+BENCH_FILES := $(call json_list,design.json,["bench"]["files"])
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+MACRO_MODELS := $(wildcard tb/macros/*.v)
+
+# CONTENT STAMPS
+# A stage reruns when the digest of its inputs, its command and the tool versions differs
+# from the digest in its stamp, or when the stamp is missing. File dates are never read.
+# stage STAMP, INPUTS, COMMAND_VARIABLE
+define stage
+	@mkdir -p $(dir $(1))
+	@digest=$$( { sha256sum $(2); printf '%s\n' "$$$(3)" "$(TOOL_VERSIONS)"; } | sha256sum | cut -c1-64 ); \
+	if [[ -f $(1) && $$(cat $(1)) == "$$digest" ]]; then \
+	  echo "$@: inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  eval "$$$(3)"; \
+	  echo "$$digest" > $(1); \
+	  echo "$@: done"; \
+	fi
+endef
+
+.PHONY: platform synth synth-part synth-top lint bench cases no-slvt early signoff clean
+
+# PLATFORM
+platform:
+	bash flow/make_platform.sh
+
+PLATFORM_STAMP := build/platform/asap7.sha256
+
+# SYNTHESIS
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+PART_SDC := constraints/ibc_part_func.sdc constraints/ibc_part_common.sdc $(SIGNOFF_SDC)
+TOP_SDC := constraints/ibc_top_func.sdc constraints/ibc_top_common.sdc $(SIGNOFF_SDC)
+PART_SLOW_VIEW := $(wildcard build/ibc_part/ibc_part_SS.lib)
+
+export SYNTH_PART_COMMAND = $(call synth_run,ibc_part,ibc_part,$(PART_FILES),constraints/ibc_part_func.sdc,,) && $(call synth_summary,ibc_part)
+export SYNTH_TOP_COMMAND = $(call synth_run,ibc_top,ibc_top,$(TOP_FILES),constraints/ibc_top_func.sdc,ibc_part,$(PART_SLOW_VIEW)) && $(call synth_summary,ibc_top)
+
+synth: synth-part synth-top
+
+synth-part: platform
+	$(call stage,build/ibc_part/synth.sha256,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),SYNTH_PART_COMMAND)
+
+# The partitions are black boxes at the top, timed by the partition's slow view once it exists.
+synth-top: platform
+	$(call stage,build/ibc_top/synth.sha256,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP) $(PART_SLOW_VIEW),SYNTH_TOP_COMMAND)
+
+# LAYOUT
+# Each stage runs its steps in order, one layout session a step. A step's script is
+# flow/LEVEL/STEP.tcl where the level has its own, else flow/STEP.tcl. Each stage saves a
+# database that the next one opens.
+floorplan_steps := floorplan pdn scan_swap
+place_steps := place
+cts_steps := cts
+route_steps := route
+gds_steps := gds
+views_steps := views
+PART_VIEW_STAGE ?= place
+
+step_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+step_scripts = $(foreach step,$(2),$(call step_script,$(1),$(step)))
+layout_inputs = $(call step_scripts,$(1),$(2)) flow/common.tcl flow/platform.tcl flow/$(1)/settings.tcl \
+  $(wildcard flow/scan_stitch.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
+layout_command = mkdir -p build/$(1)/logs && export SDC_FILE=constraints/$(1)_func.sdc && \
+  $(foreach step,$(2),$(call pnr_run,$(1),$(call step_script,$(1),$(step)),build/$(1)/logs/$(step).log) &&) true
+
+# layout_stage NAME, LEVEL, SHORT, STEPS, UPSTREAM TARGETS, UPSTREAM STAMPS
+define layout_stage
+.PHONY: $(1)-$(3)
+export LAYOUT_$(1)_$(3)_COMMAND = $$(call layout_command,$(2),$(4))
+$(1)-$(3): $(5)
+	$$(call stage,build/$(2)/$(1).sha256,$$(call layout_inputs,$(2),$(4)) $(6),LAYOUT_$(1)_$(3)_COMMAND)
+endef
+
+PART_STAMP = build/ibc_part/$(1).sha256
+TOP_STAMP = build/ibc_top/$(1).sha256
+
+$(eval $(call layout_stage,floorplan,ibc_part,part,$(floorplan_steps),synth-part,$(call PART_STAMP,synth)))
+$(eval $(call layout_stage,place,ibc_part,part,$(place_steps),floorplan-part,$(call PART_STAMP,floorplan)))
+$(eval $(call layout_stage,cts,ibc_part,part,$(cts_steps),place-part,$(call PART_STAMP,place)))
+$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts)))
+$(eval $(call layout_stage,gds,ibc_part,part,$(gds_steps),route-part,$(call PART_STAMP,route)))
+
+# The top is built from the partition's abstract and timing views. Until the partition is
+# routed they come from its placed database (PART_VIEW_STAGE).
+place_database := placed
+route_database := routed
+# Each corner's view is written in a session of its own, so that no view takes another
+# corner's delays.
+view_corners := SS TT FF
+export LAYOUT_views_part_COMMAND = mkdir -p build/ibc_part/logs && export SDC_FILE=constraints/ibc_part_func.sdc \
+  VIEW_STAGE=$($(PART_VIEW_STAGE)_database) && $(foreach corner,$(view_corners),FLOW_CORNER=$(corner) \
+  $(call pnr_run,ibc_part,$(call step_script,ibc_part,views),build/ibc_part/logs/views_$(corner).log) &&) true
+.PHONY: views-part
+views-part: $(PART_VIEW_STAGE)-part
+	$(call stage,$(call PART_STAMP,views),$(call layout_inputs,ibc_part,$(views_steps)) $(call PART_STAMP,$(PART_VIEW_STAGE)),LAYOUT_views_part_COMMAND)
+
+$(eval $(call layout_stage,floorplan,ibc_top,top,$(floorplan_steps),synth-top views-part,$(call TOP_STAMP,synth) $(call PART_STAMP,views)))
+$(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan)))
+$(eval $(call layout_stage,cts,ibc_top,top,$(cts_steps),place-top,$(call TOP_STAMP,place)))
+$(eval $(call layout_stage,route,ibc_top,top,$(route_steps),cts-top,$(call TOP_STAMP,cts)))
+$(eval $(call layout_stage,gds,ibc_top,top,$(gds_steps),route-top,$(call TOP_STAMP,route)))
+
+# The scripts of one stage, for CI: make print-steps LEVEL=ibc_part STAGE=place
+print-steps:
+	@echo $(call step_scripts,$(LEVEL),$($(STAGE)_steps))
+
+.PHONY: floorplan place cts route gds views print-steps
+floorplan: floorplan-part floorplan-top
+place: place-part place-top
+cts: cts-part cts-top
+route: route-part route-top
+gds: gds-part gds-top
+views: views-part
+
+# CHECKS
+no-slvt:
+	python3 flow/check_no_slvt.py
+
+lint:
+	verilator --lint-only -Wall --top-module ibc_top $(TOP_FILES) $(MACRO_MODELS)
+	verilator --lint-only -Wall --top-module ibc_part $(PART_FILES) $(MACRO_MODELS)
+
+# The testbench in Verilator, one run for each entry of the bench's plusargs
+BENCH_DIR := build/bench
+export BENCH_COMMAND = rm -rf $(BENCH_DIR)/obj && verilator --binary --timing -j $(THREADS) -Wno-fatal \
+  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+bench:
+	$(call stage,$(BENCH_DIR)/build.sha256,$(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES),BENCH_COMMAND)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | while read -r run; do \
+	  name=$${run//[^A-Za-z0-9=]/_}; \
+	  $(BENCH_DIR)/obj/V$(BENCH_TOP) $$run +period_ns=0.952 > $(BENCH_DIR)/$$name.log 2>&1 || true; \
+	  if tail -1 $(BENCH_DIR)/$$name.log | grep -q '^BENCH PASS'; then echo "bench $$run: pass"; \
+	  else echo "bench $$run: FAIL, see $(BENCH_DIR)/$$name.log"; exit 1; fi; \
+	done
+
+cases:
+	python3 model/gen_cases.py
+
+# Sign-off on the constraints and taps of what the flow has placed so far
+early_input = $(firstword $(wildcard build/$(1)/placed.def) build/$(1)/synth.v)
+early:
+	signoff run signoff/ibc_part.toml --early $(call early_input,ibc_part)
+	signoff run signoff/ibc_top.toml --early $(call early_input,ibc_top)
+
+signoff: gds-part views-part gds-top
+	signoff run signoff/ibc_part.toml
+	signoff run signoff/ibc_top.toml
+
+clean:
+	rm -rf build/ibc_part build/ibc_top build/bench

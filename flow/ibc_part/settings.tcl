@@ -1,0 +1,81 @@
+# FLOORPLAN
+set core_utilization 0.62          ;# cells, taps and macros over the core
+set core_aspect 0.5                ;# height over width, long edge faces the spine
+set die_margin 1.08
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# MACROS
+set tile_master fakeram_256x128
+set decimated_master fakeram_256x64
+set ctu_master fakeram7_64x256
+set pair_channel 10.8              ;# between the pin edges of a facing pair
+set back_gap 1.08                  ;# between the pinless edges of neighbouring pairs
+set stack_gap 1.08
+set end_channel_min 8.64
+set macro_row_halo 1.08
+set macro_grid_x 0.432             ;# sites and M5 tracks
+set macro_grid_y 0.048             ;# M4 tracks, where the macro pins lie
+
+# HOLD BUFFER KEEP-OUT
+# Every macro input needs about five delay cells to meet the SRAM hold time, so a soft
+# blockage on the pin edge keeps that strip clear of logic at global placement.
+set hold_cells_per_input 5
+set hold_cell_master HB1xp67_ASAP7_75t_R
+set hold_strip_fill 0.6
+
+# PINS
+set pin_edge top
+set pin_layer M5
+set pin_min_distance 2             ;# tracks
+set clock_pins {core_clk core_rst_n}
+set pin_groups_left {ctu busy cfg scan}
+set pin_groups_right {fr rd res}
+
+# RESERVED BAND
+# The third of the height next to the spine carries the top's broadcast and result buses.
+set reserved_layer M6
+set reserved_fraction 0.3333
+
+# POWER GRID
+set rail_layers {M1 M2}
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set supply_pin_layer M6
+set macro_grid_halo 1.0
+
+# PLACEMENT
+set place_density 0.6
+set place_routability 0
+set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_chain_plan 450
+set scan_chain_limit 500
+set scan_port_ranges {}            ;# clock {first last}; other clocks share the free ports
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set synchronizer_first_stage {*sync*.meta*}   ;# first flop of ibc_sync2
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on M5 and above.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30              ;# ps
+set clock_max_slew 50              ;# ps at SS; sign-off holds clock pins to 60 at TT
+set hold_margin 8                  ;# ps, for the loss of hold slack under flat timing
+set setup_margin 0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25
+set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
+set route_end_iteration 64

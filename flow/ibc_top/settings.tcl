@@ -1,0 +1,69 @@
+# FLOORPLAN
+set partition_master ibc_part
+set partition_channel 9.95         ;# vertical channels, at most 10 um after snapping
+set spine_height 10.0
+set die_margin 5.0
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set partition_row_halo 0.54
+set partition_grid 0.048           ;# M5 tracks, where the partition pins lie
+set clock_channel 1                ;# lower-row channel that the clock runs up, counted from the west
+
+# PINS
+set clock_pins {core_clk core_rst_n reg_clk reg_rst_n}
+set edge_pins {
+  left   {axi}
+  top    {ctu}
+  right  {res}
+  bottom {cfg scan}
+}
+set side_pin_layer M6
+set edge_pin_layer M7
+set pin_min_distance 2             ;# tracks
+
+# POWER GRID
+set rail_layers {M1 M2}
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 offset 12.0}
+set cut_pitch_m6_m7 0.078          ;# V6 spacing of the kit's rules
+set cut_pitch_m8_m9 0.114
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.6
+set place_routability 1            ;# the spine's wiring is the limit at the top
+set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_chain_plan 450
+set scan_chain_limit 500
+set scan_port_ranges {core_clk {0 19} reg_clk {20 21}}
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set synchronizer_first_stage {*sync*.meta*}   ;# first flop of ibc_sync2
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on M5 and above.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30              ;# ps
+set clock_max_slew 50              ;# ps at SS; sign-off holds clock pins to 60 at TT
+set hold_margin 8                  ;# ps, for the loss of hold slack under flat timing
+set setup_margin 0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set routing_adjustment 0.25
+set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
+set route_end_iteration 64

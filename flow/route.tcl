@@ -1,0 +1,34 @@
+set level $::env(LEVEL)
+source [file dirname [info script]]/common.tcl
+open_stage cts 1
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# FILL AND DETAILED ROUTE
+# Decaps go in before the detailed route, since placed after it they can break spacing to wires.
+filler_placement $filler_cells
+global_connect
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
+check_placement
+
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage routed
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$level.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
