@@ -5,7 +5,7 @@ package ibc_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // LANES AND PACING
-  localparam int LANES = 16;  // 8 or 16
+  localparam int LANES = 8;  // 8 or 16; 8 comes nearest the planned cell count
   localparam int GROUPS = LANES / 4;
   localparam int LANE_LATENCY = 2;
   localparam int BEAT_CYCLES = (128 + LANES - 1) / LANES;
@@ -17,7 +17,7 @@ package ibc_pkg;
   localparam int MAX_CTU_COLS = 60;
 
   // SCAN
-  localparam int SCAN_PART = 40;  // provisional, set after synthesis
+  localparam int SCAN_PART = 52;  // 22,600 flops in chains of at most 450
 
   // CHECKER QUERY PORTS
   localparam int CHECK_COARSE_BASE = 0;
@@ -82,8 +82,8 @@ package ibc_pkg;
   endfunction
 
   // TOP SCAN CHAINS
-  localparam int SCAN_TOP_CORE = 20;  // provisional, set after synthesis
-  localparam int SCAN_TOP_REG = 2;  // provisional, set after synthesis
+  localparam int SCAN_TOP_CORE = 36;  // 15,200 flops in chains of at most 450
+  localparam int SCAN_TOP_REG = 2;
   localparam int SCAN_TOP = SCAN_TOP_CORE + SCAN_TOP_REG + 8 * SCAN_PART;
 
   /* verilator lint_on UNUSEDPARAM */

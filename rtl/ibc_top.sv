@@ -63,9 +63,9 @@ module ibc_top
   );
 
   // PORT HANDSHAKE GATES
-  // The handshake outputs are gated with the reset pins themselves, so they fall at
-  // the assertion of a reset and not at the next clock edge. At the release the flops
-  // behind them are still held low by the synchronizer, so the gate adds no timed path.
+  // The handshake outputs are gated with the synchronized resets, which fall as soon as
+  // a reset is asserted, so the ports close at the assertion and not at the next clock
+  // edge. The raw reset pins then reach nothing but their synchronizers.
   logic cfg_ack_q;
   logic ctu_ready_q;
   logic ctu_done_ready_q;
@@ -73,12 +73,12 @@ module ibc_top
   logic axi_rready_q;
   logic res_valid_q;
 
-  assign cfg_ack = cfg_ack_q && reg_rst_n;
-  assign ctu_ready = ctu_ready_q && core_rst_n;
-  assign ctu_done_ready = ctu_done_ready_q && core_rst_n;
-  assign axi_arvalid = axi_arvalid_q && core_rst_n;
-  assign axi_rready = axi_rready_q && core_rst_n;
-  assign res_valid = res_valid_q && core_rst_n;
+  assign cfg_ack = cfg_ack_q && reg_rst_sync_n;
+  assign ctu_ready = ctu_ready_q && core_rst_sync_n;
+  assign ctu_done_ready = ctu_done_ready_q && core_rst_sync_n;
+  assign axi_arvalid = axi_arvalid_q && core_rst_sync_n;
+  assign axi_rready = axi_rready_q && core_rst_sync_n;
+  assign res_valid = res_valid_q && core_rst_sync_n;
 
   // REGISTERS
   logic fetch_stop;

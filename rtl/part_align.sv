@@ -95,40 +95,63 @@ module part_align
     end
   end
 
-  // REFINE LANE SOURCES
-  // Slot k covers sub-block k/4, rows 2*(k%4) and 2*(k%4)+1, eight pixels each.
-  logic [15:0][127:0] slot_cur;
-  logic [15:0][127:0] slot_ref;
+  // PHASE ROWS
+  // Each lane takes two rows of eight pixels, so the lanes cover LANES rows of the 16-row block
+  // in a cycle. At 8 lanes the phase picks the upper or lower eight rows of the window and of
+  // the block before the column select, which then runs only on the rows that reach a lane.
+  localparam int LANE_ROWS = LANES;
+
+  logic [LANE_ROWS-1:0][WIN_COLS-1:0][7:0] phase_window;
+  logic [LANE_ROWS-1:0][15:0][7:0] phase_block;
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      for (int i = 0; i < 16; i++) begin
-        int row;
-        int col;
-        row = 8 * (k / 8) + 2 * (k % 4) + i / 8;
-        col = 8 * ((k / 4) % 2) + i % 8;
-        slot_cur[k][8*i +: 8] = block[row][col];
-        slot_ref[k][8*i +: 8] = window[row][col + 32'(dx_index)];
+    for (int r = 0; r < LANE_ROWS; r++) begin
+      if (LANE_ROWS < 16 && phase) begin
+        phase_window[r] = window[(r+LANE_ROWS)%16];
+        phase_block[r] = block[(r+LANE_ROWS)%16];
+      end else begin
+        phase_window[r] = window[r];
+        phase_block[r] = block[r];
+      end
+    end
+  end
+
+  // COLUMN SELECT
+  // The dx select is a three-stage shifter: by 4, by 2, then by 1 column.
+  logic [LANE_ROWS-1:0][18:0][7:0] shift_by4;
+  logic [LANE_ROWS-1:0][16:0][7:0] shift_by2;
+  logic [LANE_ROWS-1:0][15:0][7:0] shift_by1;
+
+  always_comb begin
+    for (int r = 0; r < LANE_ROWS; r++) begin
+      for (int c = 0; c < 19; c++) begin
+        shift_by4[r][c] = dx_index[2] ? phase_window[r][c+4] : phase_window[r][c];
+      end
+      for (int c = 0; c < 17; c++) begin
+        shift_by2[r][c] = dx_index[1] ? shift_by4[r][c+2] : shift_by4[r][c];
+      end
+      for (int c = 0; c < 16; c++) begin
+        shift_by1[r][c] = dx_index[0] ? shift_by2[r][c+1] : shift_by2[r][c];
       end
     end
   end
 
   // LANE SELECT
-  localparam int SLOTS_PER_LANE = 16 / LANES;
-
+  // Lane l takes phase rows 8*(l/8) + 2*(l%4) and the row below, columns 8*((l/4)%2) .. +7.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      int k;
-      k = l;
-      if (SLOTS_PER_LANE == 2 && phase) begin
-        k = l + LANES;
-      end
-      if (mode) begin
-        lane_cur[128*l +: 128] = slot_cur[k];
-        lane_ref[128*l +: 128] = slot_ref[k];
-      end else begin
-        lane_cur[128*l +: 128] = coarse_cur[128*l +: 128];
-        lane_ref[128*l +: 128] = coarse_ref[128*l +: 128];
+      for (int i = 0; i < 16; i++) begin
+        int row;
+        int col;
+        row = 8 * (l / 8) + 2 * (l % 4) + i / 8;
+        col = 8 * ((l / 4) % 2) + i % 8;
+        if (mode) begin
+          lane_cur[128*l + 8*i +: 8] = phase_block[row][col];
+          lane_ref[128*l + 8*i +: 8] = shift_by1[row][col];
+        end else begin
+          lane_cur[128*l + 8*i +: 8] = coarse_cur[128*l + 8*i +: 8];
+          lane_ref[128*l + 8*i +: 8] = coarse_ref[128*l + 8*i +: 8];
+        end
       end
     end
   end

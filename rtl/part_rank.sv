@@ -30,6 +30,8 @@ module part_rank
 
   localparam int LISTS = 21;
   localparam int KEY_W = 45;
+  localparam int SMALL_W = 41;  // 8x8 keys, cost below 2^15
+  localparam int MID_W = 43;  // 16x16 keys, cost below 2^17
   localparam int QUEUE_DEPTH = 32;
 
   // An entry key is {cost, vy, vx} with the vector sign bits inverted, so one unsigned compare
@@ -42,6 +44,9 @@ module part_rank
   typedef entry_t [3:0] list_t;
 
   // COST STAGE
+  // The 8x8 sums use offer_sad bits 13:0 and the 16x16 sums bits 15:0, because the sequencer
+  // drives the bits above them as zero. Their costs then stay below 2^15 and 2^17, and their
+  // lists store only those key bits.
   logic [5:0] cost_valid;
   logic [5:0] cost_legal;
   logic [5:0] cost_open;
@@ -49,6 +54,9 @@ module part_rank
   logic [5:0][4:0] cost_list;
   logic [5:0][1:0] cost_quad;
   logic [5:0][KEY_W-1:0] cost_key;
+  logic [3:0][SMALL_W-1:0] small_cost_key;
+  logic [MID_W-1:0] mid_cost_key;
+  logic [KEY_W-1:0] large_cost_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,26 +69,48 @@ module part_rank
   always_ff @(posedge clk) begin
     for (int p = 0; p < 6; p++) begin
       logic [18:0] cost;
-      cost = {1'b0, offer_sad[p]} + {5'd0, offer_mvcost[p]};
+      logic [KEY_W-1:0] key;
+      if (p < 4) begin
+        cost = {5'd0, offer_sad[p][13:0]} + {5'd0, offer_mvcost[p]};
+      end else if (p == 4) begin
+        cost = {3'd0, offer_sad[p][15:0]} + {5'd0, offer_mvcost[p]};
+      end else begin
+        cost = {1'b0, offer_sad[p]} + {5'd0, offer_mvcost[p]};
+      end
+      key = {cost, ~offer_vy[p][12], offer_vy[p][11:0], ~offer_vx[p][12], offer_vx[p][11:0]};
       cost_legal[p] <= offer_legal[p];
       cost_open[p] <= offer_open[p];
       cost_close[p] <= offer_close[p];
-      cost_key[p] <= {cost, ~offer_vy[p][12], offer_vy[p][11:0], ~offer_vx[p][12], offer_vx[p][11:0]};
       cost_quad[p] <= offer_quad[p];
       if (p < 4) begin
+        small_cost_key[p] <= key[SMALL_W-1:0];
         cost_list[p] <= {1'b0, offer_block[p], 2'(p)};
       end else if (p == 4) begin
+        mid_cost_key <= key[MID_W-1:0];
         cost_list[p] <= {3'b100, offer_block[p]};
       end else begin
+        large_cost_key <= key;
         cost_list[p] <= 5'd20;
       end
     end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      cost_key[p] = KEY_W'(small_cost_key[p]);
+    end
+    cost_key[4] = KEY_W'(mid_cost_key);
+    cost_key[5] = large_cost_key;
   end
 
   // LISTS
   // Port s (0..3) owns lists 4b+s, port 4 lists 16..19 and port 5 list 20, so each list has one
   // writer and each port reads at most four lists.
   list_t lists [LISTS];
+  logic [3:0] list_valid [LISTS];
+  logic [3:0][SMALL_W-1:0] small_keys [16];
+  logic [3:0][MID_W-1:0] mid_keys [4];
+  logic [3:0][KEY_W-1:0] large_keys;
   logic [5:0][3:0] less;
   list_t [5:0] old_list;
   list_t [5:0] new_list;
@@ -131,15 +161,39 @@ module part_rank
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 4; p++) begin
         if (list_write[p] && cost_block[p] == 2'(b)) begin
-          lists[4*b+p] <= new_list[p];
+          for (int i = 0; i < 4; i++) begin
+            list_valid[4*b+p][i] <= new_list[p][i].valid;
+            small_keys[4*b+p][i] <= new_list[p][i].key[SMALL_W-1:0];
+          end
         end
       end
       if (list_write[4] && cost_block[4] == 2'(b)) begin
-        lists[16+b] <= new_list[4];
+        for (int i = 0; i < 4; i++) begin
+          list_valid[16+b][i] <= new_list[4][i].valid;
+          mid_keys[b][i] <= new_list[4][i].key[MID_W-1:0];
+        end
       end
     end
     if (list_write[5]) begin
-      lists[20] <= new_list[5];
+      for (int i = 0; i < 4; i++) begin
+        list_valid[20][i] <= new_list[5][i].valid;
+        large_keys[i] <= new_list[5][i].key;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < LISTS; n++) begin
+      for (int i = 0; i < 4; i++) begin
+        lists[n][i].valid = list_valid[n][i];
+        if (n < 16) begin
+          lists[n][i].key = KEY_W'(small_keys[n%16][i]);
+        end else if (n < 20) begin
+          lists[n][i].key = KEY_W'(mid_keys[n%4][i]);
+        end else begin
+          lists[n][i].key = large_keys[i];
+        end
+      end
     end
   end
 
