@@ -577,6 +577,8 @@ module part_fetch
 
   // DECIMATED BLOCK
   // Beat 0 holds columns 0..3 and beat 1 columns 4..7, each byte 8*j + r at row r, column j.
+  // Every write has a constant byte position, because a synthesis front end was seen to keep
+  // only byte 0 of a write whose part-select start depends on beat_index.
   logic dec_beat_valid;
 
   assign dec_beat_valid = fill_valid && queue_busy && head.request.kind;
@@ -585,7 +587,11 @@ module part_fetch
     if (dec_beat_valid) begin
       for (int r = 0; r < 8; r++) begin
         for (int j = 0; j < 4; j++) begin
-          dec_block[8 * (8 * r + 4 * beat_index[0] + j) +: 8] <= fill_beat[8 * (8 * j + r) +: 8];
+          if (beat_index[0]) begin
+            dec_block[8 * (8 * r + 4 + j) +: 8] <= fill_beat[8 * (8 * j + r) +: 8];
+          end else begin
+            dec_block[8 * (8 * r + j) +: 8] <= fill_beat[8 * (8 * j + r) +: 8];
+          end
         end
       end
     end

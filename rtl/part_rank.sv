@@ -270,10 +270,16 @@ module part_rank
     end
   end
 
+  // The queue only ever holds lists 0 to 20. The guard keeps the read inside the array, so
+  // every reader of the RTL and the netlist agree on it.
+  logic [4:0] take_list;
+
+  assign take_list = queue[queue_read[4:0]].list;
+
   always_ff @(posedge clk) begin
     if (queue_take) begin
       out_entry <= queue[queue_read[4:0]];
-      out_list <= lists[queue[queue_read[4:0]].list];
+      out_list <= (take_list > 5'd20) ? '0 : lists[take_list];
     end else if (out_load && push) begin
       out_entry <= push_entry;
       out_list <= push_list;
