@@ -149,7 +149,8 @@ a lane computes one 4x4 quadrant SAD a cycle. In refinement a lane covers two
 rows of 8 samples, so four lanes form one 8x8 sub-block and 16 lanes one
 16x16 block at one offset a cycle: 64 cycles a block, 256 a candidate, 16,384
 for a CTU with full lists. ``LANES`` is a parameter of the RTL package; the
-RTL supports 8 and 16. At 8 lanes every phase takes twice the cycles.
+RTL supports 8 and 16, and is built with 8. At 8 lanes every phase takes
+twice the cycles.
 
 The tile cache word is 8 samples by 2 rows of one strip. Bank
 ``(strip mod 4) + 4 * (row pair mod 2)`` at address
@@ -234,6 +235,12 @@ cycles. We budget 58,000 at 16 lanes. Search time scales as ``16 / LANES``.
    * - Total, worst case
      - 52,660
 
+The RTL is built with ``LANES`` = 8 (see Sizing), so every phase takes twice
+the cycles of the table: the coarse search 67,200 and refinement about
+33,600 cycles (67 cycles a block, which includes 3 cycles to load the
+reference window), about 102,800 cycles a CTU in all, or 822,400
+lane-cycles.
+
 The locked goal for the workload run is ``ctu_lane_cycles`` (a CTU's cycles
 times ``LANES``) at most 928,000, which is 58,000 cycles at 16 lanes.
 
@@ -296,6 +303,19 @@ The twelve SRAMs of a partition cover 15,752 um2: eight 256x128 of
 5,000 um2. At 62% utilization (cells, taps and macros over the core) the core
 needs about 33,500 um2, so the partition starts at about 260 x 130 um and is
 resized from the first synthesis.
+
+Sizing
+~~~~~~
+
+The first synthesis gave 112,574 cells a partition at 16 lanes and 96,948
+at 8, against the planned 38,000. The excess is storage that the data flow
+needs: the reference window and the double-buffered current block
+(7,776 flops), the 21 top-4 lists, and the exact top-16 coarse lists with
+``LANES / 4`` inserts a cycle for each quadrant. Eight lanes come nearest
+the plan, so ``LANES`` is 8, and after two area cuts the partition is about
+93,000 cells (22,600 flops). The outline grows with it: at 62% starting
+utilization the partition needs about 325 x 164 um, and the top about
+1,340 x 350 um. The top logic came to about 43,000 cells against 22,000.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
