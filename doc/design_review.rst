@@ -44,7 +44,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
        never refined.
      - None within 58,000 cycles a CTU. Every CU is refined around the best
        16 of its 32x32 region; the reading stays an open point.
-     - ``directed``: repeated 8x8 glyph, result against the model
+     - ``glyph``: repeated 8x8 glyph, result against the model
    * - R5
      - high
      - A vector into the current CTU passed the order check; its refill waited
@@ -52,8 +52,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        timing.
      - Rule-based checker only; the current CTU is never reachable; refills
        wait for CTU-done.
-     - ``directed``: pattern repeated inside a CTU; ``late_done``: results
-       unchanged
+     - ``resets`` (case ``self_pattern``): pattern repeated inside a CTU, no
+       vector into it; ``late_done``: results unchanged
    * - R6
      - medium
      - Coarse ties went to the first position evaluated, which depends on the
@@ -72,7 +72,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        decimated rows 270 and 271.
      - Lower quadrants compare only their rows inside the plane; a last-row
        CTU reports 62 CUs.
-     - ``directed``: last-row CTU, word count and values
+     - ``borders`` (case ``last_row``) and ``edges`` (case ``short_row``):
+       word count and values
    * - R9
      - medium
      - A core reset with reads outstanding took old beats as new data.
@@ -107,7 +108,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
        picture.
      - A ``pic_start`` descriptor waits until every accepted CTU is done, then
        clears the tracker and every tile tag.
-     - ``picture_change``: second picture with other tiles
+     - ``pic_change``: second picture with other tiles
    * - S3
      - high
      - The CTU input order was undefined; column-first order can hang the
@@ -120,7 +121,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        the legality of refined vectors was open.
      - Each refined vector is checked for each CU; only reachable parts of a
        window are fetched.
-     - ``directed``: coarse vector (-32, 0) for the upper-left quadrant
+     - ``glyph`` (case ``window_current``): coarse vector (-32, 0) for the
+       upper-left quadrant
    * - S5
      - medium
      - Windows on a 16-sample strip grid take 2,560 bytes for even columns;
