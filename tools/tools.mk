@@ -23,3 +23,17 @@ synth_summary = grep -E '^Note: \[FLOW-040\]' build/$(1)/synth.log || true
 # pnr_run LEVEL, SCRIPT, LOG: one session of the layout tool on one script of the flow.
 pnr_run = LEVEL=$(1) $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(3) $(2) > /dev/null \
   || { tail -30 $(3); exit 1; }
+
+# SIMULATION
+# xsim_run FILE_LIST, TOP, LOG: a four-state run that fails on $error or a failed assertion
+xsim_run = status=0; $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || status=$$?; tail -20 $(3); exit $$status
+
+# EQUIVALENCE
+# equiv_run LEVEL, DESIGN, BLACKBOXES, NETLIST, BLOCK_LIBS
+equiv_run = python3 tools/equiv.py --level $(1) --design $(2) --blackboxes "$(3)" --synth build/$(1)/synth.v --netlist $(4) \
+  --block-libs "$(5)" --platform $(PLATFORM_DIR) --threads $(THREADS) --out build/$(1)/equiv
+
+# TOOL NAMES FOR THE CI CHECK
+.PHONY: print-tools
+print-tools:
+	@echo $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
