@@ -158,9 +158,90 @@ early:
 	signoff run signoff/ibc_part.toml --early $(call early_input,ibc_part)
 	signoff run signoff/ibc_top.toml --early $(call early_input,ibc_top)
 
-signoff: gds-part views-part gds-top
-	signoff run signoff/ibc_part.toml
-	signoff run signoff/ibc_top.toml
+# FINAL NETLISTS
+# The Verilog netlist of the last stage that each level has reached, for the checks below
+last_stage = $(firstword $(foreach stage,routed cts placed,$(if $(wildcard build/$(1)/$(stage).odb),$(stage))))
+netlist_command = mkdir -p build/$(1)/logs && NETLIST_STAGE=$(call last_stage,$(1)) \
+  $(call pnr_run,$(1),flow/netlist.tcl,build/$(1)/logs/netlist.log)
+export NETLIST_PART_COMMAND = $(call netlist_command,ibc_part)
+export NETLIST_TOP_COMMAND = $(call netlist_command,ibc_top)
+netlist_inputs = flow/netlist.tcl flow/common.tcl $(wildcard build/$(1)/$(call last_stage,$(1)).odb)
+
+.PHONY: netlist-part netlist-top equiv-part equiv-top scan-shift-part scan-shift-top scan-shift-bad \
+  reset-x reset-x-bad flat-timing flat-timing-bad ir-sum ir-sum-bad
+netlist-part:
+	$(call stage,build/ibc_part/netlist.sha256,$(call netlist_inputs,ibc_part),NETLIST_PART_COMMAND)
+netlist-top:
+	$(call stage,build/ibc_top/netlist.sha256,$(call netlist_inputs,ibc_top),NETLIST_TOP_COMMAND)
+
+# EQUIVALENCE
+# The last netlist of each level against its RTL, in functional mode
+equiv-part: netlist-part
+	$(call equiv_run,ibc_part,designs/ibc_part.json,,build/ibc_part/final.v,)
+equiv-top: netlist-top
+	$(call equiv_run,ibc_top,design.json,ibc_part,build/ibc_top/final.v,build/ibc_part/ibc_part_SS.lib)
+
+# SCAN SHIFT
+# A pattern through every chain of the last netlist, with cells modelled from Liberty
+scan_shift = python3 tests/scan_shift/scan_shift.py --threads $(THREADS) --platform $(PLATFORM_DIR)
+scan-shift-part: netlist-part
+	$(scan_shift) --level ibc_part --netlist build/ibc_part/final.v --out build/ibc_part/scan_shift
+scan-shift-top: netlist-top netlist-part
+	$(scan_shift) --level ibc_top --netlist build/ibc_top/final.v --block build/ibc_part/final.v \
+	  --out build/ibc_top/scan_shift
+scan-shift-bad:
+	mkdir -p build/cases/scan_broken
+	python3 tests/cases/scan_broken/make_case.py build/cases/scan_broken/broken.v
+	$(scan_shift) --level scan_case --netlist build/cases/scan_broken/broken.v --out build/cases/scan_broken/run
+
+# FOUR-STATE RESET CHECK
+# The top's control outputs after each reset, in the four-state simulator
+RESET_X_FILES := $(TOP_FILES) $(MACRO_MODELS) tests/reset_x/reset_x_tb.sv
+reset-x:
+	mkdir -p build/reset_x
+	printf '%s\n' $(RESET_X_FILES) > build/reset_x/files.f
+	$(call xsim_run,build/reset_x/files.f,reset_x_tb,build/reset_x/sim.log)
+reset-x-bad:
+	mkdir -p build/cases/reset_x_bad
+	python3 tests/cases/reset_x_bad/make_case.py build/cases/reset_x_bad
+	printf '%s\n' $(filter-out rtl/ibc_reset_sync.sv,$(RESET_X_FILES)) build/cases/reset_x_bad/ibc_reset_sync.sv \
+	  > build/cases/reset_x_bad/files.f
+	$(call xsim_run,build/cases/reset_x_bad/files.f,reset_x_tb,build/cases/reset_x_bad/sim.log)
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, each partition's by its instance path, in one
+# session a corner and mode
+flat_modes := func shift
+flat_corners := SS FF
+flat-timing: netlist-part netlist-top
+	mkdir -p build/flat_timing
+	$(foreach corner,$(flat_corners),$(foreach mode,$(flat_modes),FLOW_CORNER=$(corner) FLAT_MODE=$(mode) \
+	  $(call pnr_run,ibc_top,flow/flat_timing.tcl,build/flat_timing/$(corner)_$(mode).log) &&)) true
+	python3 flow/flat_timing_summary.py build/flat_timing
+
+flat-timing-bad:
+	python3 tests/cases/flat_timing_bad/make_case.py build/cases/flat_timing_bad
+	python3 flow/flat_timing_summary.py build/cases/flat_timing_bad
+
+# IR SUM
+# Each rail's static drop at the partition and at the top, from the whole sign-off runs
+ir-sum:
+	python3 tests/ir_sum.py build/signoff/ibc_part/report.json build/signoff/ibc_top/report.json
+ir-sum-bad:
+	mkdir -p build/cases/ir_sum_bad
+	python3 tests/cases/ir_sum_bad/make_case.py build/cases/ir_sum_bad
+	python3 tests/ir_sum.py build/cases/ir_sum_bad/ibc_part.json build/cases/ir_sum_bad/ibc_top.json
+
+# WHOLE SIGN-OFF
+# Every level from the sources to GDS, the partition routed before its views feed the top,
+# then the sign-off runs one at a time and the project's own checks. Not for CI.
+signoff:
+	$(MAKE) gds-part
+	$(MAKE) views-part PART_VIEW_STAGE=route
+	$(MAKE) gds-top PART_VIEW_STAGE=route
+	signoff run signoff/ibc_part.toml -j $(THREADS)
+	signoff run signoff/ibc_top.toml -j $(THREADS)
+	$(MAKE) equiv-part equiv-top scan-shift-part scan-shift-top reset-x flat-timing ir-sum
 
 clean:
-	rm -rf build/ibc_part build/ibc_top build/bench
+	rm -rf build/ibc_part build/ibc_top build/bench build/reset_x build/flat_timing build/cases

@@ -11,6 +11,8 @@ import sys
 from collections import defaultdict
 
 # The outline is sized at the floorplan, whose utilization must be the starting figure.
+SCAN_RUN_GAP_UM = 20.0
+
 # The scan swap, the clock tree and repair add area later, so a placed or routed layout
 # may stand above it by this much, and never below it.
 STARTING_TOLERANCE = 0.01
@@ -296,14 +298,13 @@ class Checker:
             groups[(edge, prefix)].append(pin["box"])
         for (edge, prefix), boxes in groups.items():
             along = 0 if edge in ("top", "bottom") else 1
-            low = min(b[along] for b in boxes)
-            high = max(b[along + 2] for b in boxes)
-            for (other_edge, other), others in groups.items():
-                if other_edge != edge or other == prefix:
-                    continue
-                inside = sum(1 for b in others if low < b[along] < high)
-                if inside:
-                    self.fail("%d %s pins lie among the %s pins on the %s edge" % (inside, other, prefix, edge))
+            for low, high in self.pin_runs(prefix, boxes, along):
+                for (other_edge, other), others in groups.items():
+                    if other_edge != edge or other == prefix:
+                        continue
+                    inside = sum(1 for b in others if low < b[along] < high)
+                    if inside:
+                        self.fail("%d %s pins lie among the %s pins on the %s edge" % (inside, other, prefix, edge))
         clocks = [self.design.pins[name]["box"] for name in self.clock_pins() if name in self.design.pins]
         for box in clocks:
             edge = self.edge_of(box)
@@ -313,6 +314,20 @@ class Checker:
                 offset = abs((box[1] + box[3]) / 2 - (y0 + y1) / 2) / (y1 - y0)
             if offset > CLOCK_CENTRE_TOLERANCE:
                 self.fail("clock or reset pin is %.0f%% of the edge off its centre" % (100 * offset))
+
+    def pin_runs(self, prefix, boxes, along):
+        # At the top each partition's chains leave under its own column, so the scan group
+        # stands in one run for each column; every other group is one run.
+        spans = sorted((b[along], b[along + 2]) for b in boxes)
+        if self.level != "ibc_top" or prefix != "scan":
+            return [(spans[0][0], max(high for _, high in spans))]
+        runs = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low - runs[-1][1] > SCAN_RUN_GAP_UM:
+                runs.append([low, high])
+            else:
+                runs[-1][1] = max(runs[-1][1], high)
+        return [tuple(run) for run in runs]
 
     def clock_pins(self):
         if self.level == "ibc_part":

@@ -8,6 +8,9 @@ source $flow_dir/$level/settings.tcl
 set hardened_blocks [expr {$level eq "ibc_top" ? "ibc_part" : ""}]
 set block_dir [expr {[info exists ::env(PART_BUILD_DIR)] ? $::env(PART_BUILD_DIR) : "build/ibc_part"}]
 source $flow_dir/platform.tcl
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
+}
 
 proc read_constraints {} {
   if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
@@ -19,8 +22,8 @@ proc read_constraints {} {
 
 # Behind the clock tree the port budgets count from the tree's mean arrival, which the
 # constraints read only with clock_tree_built set.
-proc open_stage {name {tree_built 0}} {
-  read_timing_views
+proc open_stage {name {tree_built 0} {corners ""}} {
+  read_timing_views $corners
   read_db $::build_dir/$name.odb
   set ::clock_tree_built $tree_built
   read_constraints

@@ -12,15 +12,28 @@ if {$place_routability} {
 # SCAN STITCH
 source $flow_dir/scan_stitch.tcl
 
-# REPAIR AND LEGALIZE
+# REPAIR DESIGN
 estimate_parasitics -placement
 repair_design
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $build_dir/place_paths_before.rpt
+report_checks -path_delay max -fields {fanout cap slew} >> $build_dir/place_paths_before.rpt
+
+# REPAIR TIMING
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
 # REPORTS
+estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
+report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $build_dir/place_paths_after.rpt
+report_checks -path_delay max -fields {fanout cap slew} >> $build_dir/place_paths_after.rpt
 
 save_stage placed

@@ -22,20 +22,27 @@ proc read_physical_views {} {
 }
 
 # One file for each cell group, flavor and corner; the kit ships a second SIMPLE view at FF.
-proc read_timing_views {} {
-  foreach flavor $::threshold_flavors {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      set views [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${::corner}_nldm_*.lib*]]
-      read_liberty [lindex $views 0]
+# With a list of corners each is defined and read on its own; without one, the session
+# holds only FLOW_CORNER, as the timing views need.
+proc read_timing_views {{corners ""}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  } else {
+    set corners [list $::corner]
+  }
+  foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach flavor $::threshold_flavors {
+      foreach group {INVBUF SIMPLE AO OA SEQ} {
+        set views [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${view_corner}_nldm_*.lib*]]
+        read_liberty {*}$corner_option [lindex $views 0]
+      }
+    }
+    foreach master $::sram_masters {
+      read_liberty {*}$corner_option $::platform_dir/lib/NLDM/$master.lib
+    }
+    foreach block $::hardened_blocks {
+      read_liberty {*}$corner_option $::block_dir/${block}_$view_corner.lib
     }
   }
-  foreach master $::sram_masters {
-    read_liberty $::platform_dir/lib/NLDM/$master.lib
-  }
-  foreach block $::hardened_blocks {
-    read_liberty $::block_dir/${block}_$::corner.lib
-  }
 }
-
-suppress_message STA 1212
-set_thread_count 4

@@ -1,19 +1,28 @@
 set level $::env(LEVEL)
 source [file dirname [info script]]/common.tcl
-open_stage cts 1
+open_stage cts 1 $timing_corners
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair can leave its weak delay cells over their slew and load limits, so the limits
+# are repaired last.
+repair_design
 detailed_placement
 global_route -end_incremental
+
+# ANTENNAS
+check_antennas
 
 # FILL AND DETAILED ROUTE
 # Decaps go in before the detailed route, since placed after it they can break spacing to wires.
@@ -21,14 +30,30 @@ filler_placement $filler_cells
 global_connect
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
 check_placement
+check_antennas
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage routed
 
-# REPORTS
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same parasitics, written
+# under each corner's name for the views and sign-off runs that read them by corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$level.spef
+foreach spef_corner $timing_corners {
+  file copy -force $build_dir/$level.spef $build_dir/${level}_$spef_corner.spef
+  if {[llength $timing_corners] > 1} {
+    read_spef -corner $spef_corner $build_dir/${level}_$spef_corner.spef
+  } else {
+    read_spef $build_dir/${level}_$spef_corner.spef
+  }
+}
+
+# REPORTS
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/route_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $build_dir/route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route_limits.rpt

@@ -313,6 +313,12 @@ foreach chain $chains {
     lappend level_sinks [$inst findITerm SE]
   }
 }
+# Clock gates take the enable too, and join the tree after the flops.
+foreach term [$enable_net getITerms] {
+  if {[$term isInputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+    lappend level_sinks $term
+  }
+}
 set tree_level 0
 while {[llength $level_sinks] > $scan_enable_fanout} {
   set next_sinks {}

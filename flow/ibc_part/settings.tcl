@@ -49,7 +49,7 @@ set macro_grid_halo 1.0
 
 # PLACEMENT
 set place_density 0.6
-set place_routability 0
+set place_routability 1           ;# the lane adder trees crowd M2 and M3 and detour at global route
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}
 
 # SCAN
@@ -62,6 +62,10 @@ set scan_enable_fanout 24
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set synchronizer_first_stage {*sync*.meta*}   ;# first flop of ibc_sync2
 
+# TIMING CORNERS
+# The tree and routing stages repair setup and hold at every corner that sign-off times.
+set timing_corners {SS TT FF}
+
 # CLOCK TREE
 # The platform prices clock wires at 51 ohm/um, but the tree is routed on M5 and above.
 set clock_wire_layer M5
@@ -69,13 +73,15 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew 30              ;# ps
 set clock_max_slew 50              ;# ps at SS; sign-off holds clock pins to 60 at TT
+set sram_clock_gate ICGx8DC_ASAP7_75t_R
+set sram_input_buffer BUFx2_ASAP7_75t_R
 set hold_margin 8                  ;# ps, for the loss of hold slack under flat timing
-set setup_margin 0
+set setup_margin 25                ;# ps, for what global routing takes back
 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
-set routing_adjustment 0.25
+set routing_adjustment 0.2
 set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
 set route_end_iteration 64

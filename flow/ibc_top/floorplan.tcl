@@ -68,34 +68,25 @@ set spine_y1 $upper_y
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $partition_row_halo -halo_width_y $partition_row_halo
 
-# TOP LOGIC ON THE SPINE
-# The channels between partitions are closed to cells, except the lower one that the
-# clock runs up from the south edge to the spine. Their rows and taps are taken out too,
-# because a tap under a hard blockage fails the placement check. The clock channel keeps
-# its rows for the clock buffers, under a soft blockage that keeps logic out of it.
-set row_height 0.27
-set spine_row_bottom [expr {$core_y0 + floor(($spine_y0 - $core_y0) / $row_height + 1e-6) * $row_height}]
-set spine_row_top [expr {$core_y0 + ceil(($spine_y1 - $core_y0) / $row_height - 1e-6) * $row_height}]
-set closed_channels {}
-for {set column 0} {$column < 3} {incr column} {
-  set x0 [expr {[on_grid [expr {$core_x0 + $column * ($partition_width + $partition_channel)}] $partition_grid] + $partition_width}]
-  set x1 [on_grid [expr {$core_x0 + ($column + 1) * ($partition_width + $partition_channel)}] $partition_grid]
-  lappend closed_channels [list $x0 $spine_row_top $x1 $core_y1]
-  if {$column != $clock_channel} {
-    lappend closed_channels [list $x0 $core_y0 $x1 $spine_row_bottom]
-  } else {
-    create_blockage -region [list $x0 $core_y0 $x1 $spine_row_bottom] -soft
-  }
-}
-foreach region $closed_channels {
-  create_blockage -region $region
-}
-
+# CHANNEL ROWS
+# The spine alone is too small for the top logic once it is repaired, so each channel
+# between partitions keeps its rows for a short reach beside the spine, next to the pins at
+# the ends of its two partitions. Further out the rows and taps are taken away, which
+# closes the channel to cells, because logic strung along a 10 um channel crowds its
+# vertical tracks.
 proc inside {box region} {
   lassign $region x0 y0 x1 y1
   set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
   return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
+set closed_channels {}
+for {set column 0} {$column < 3} {incr column} {
+  set x0 [expr {[on_grid [expr {$core_x0 + $column * ($partition_width + $partition_channel)}] $partition_grid] + $partition_width}]
+  set x1 [on_grid [expr {$core_x0 + ($column + 1) * ($partition_width + $partition_channel)}] $partition_grid]
+  lappend closed_channels [list $x0 $core_y0 $x1 [expr {$spine_y0 - $channel_cell_reach}]]
+  lappend closed_channels [list $x0 [expr {$spine_y1 + $channel_cell_reach}] $x1 $core_y1]
 }
 set removed 0
 foreach region $closed_channels {
@@ -111,13 +102,13 @@ foreach region $closed_channels {
     }
   }
 }
-puts "closed channels: $removed row pieces removed"
+puts "channels beyond [format %.0f $channel_cell_reach] um of the spine: $removed row pieces removed"
 
 # PINS
 # AXI enters on the west and results leave on the east, both over the spine and the
 # reserved M6 bands of the rows beside it. The CTU and CTU-done ports come from the north,
-# the register port and scan from the south, and the clocks and resets take the south
-# centre, under the channel that the clock runs up.
+# above the dispatcher at the centre. The register port and scan are on the south edge,
+# with the clocks and resets at its centre.
 proc ports_of {group} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -151,6 +142,35 @@ foreach name $clock_pins {
   set clock_x [expr {$clock_x + 4 * $edge_pitch}]
 }
 
+# PARTITION CHAIN PORTS
+# A scan port that reaches a partition belongs to that partition's column.
+set chain_column {}
+set chain_ports {}
+set chain_pin_span {}
+foreach name [ports_of scan] {
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || $name eq $scan_enable_port} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set column [expr {int(([micron [$box xMin]] - $core_x0) / ($partition_width + $partition_channel) + 0.5)}]
+    dict set chain_column $name $column
+    dict lappend chain_ports $column $name
+    set pin_x [micron [[$term getBBox] xMin]]
+    if {[dict exists $chain_pin_span $column]} {
+      lassign [dict get $chain_pin_span $column] x0 x1
+      dict set chain_pin_span $column [list [expr {min($x0, $pin_x)}] [expr {max($x1, $pin_x)}]]
+    } else {
+      dict set chain_pin_span $column [list $pin_x $pin_x]
+    }
+  }
+}
+
 foreach {edge groups} $edge_pins {
   foreach group $groups {
     set names [ports_of $group]
@@ -159,19 +179,31 @@ foreach {edge groups} $edge_pins {
         set region [format "%s:%.3f-%.3f" $edge $band_y0 $band_y1]
       }
       top {
-        set region "top:*"
+        set region [format "top:%.3f-%.3f" [expr {$centre - $ctu_pin_span / 2}] [expr {$centre + $ctu_pin_span / 2}]]
       }
       bottom {
         if {$group eq "cfg"} {
-          set region [format "bottom:%.3f-%.3f" $core_x0 [expr {$centre - 5.0}]]
+          set region [format "bottom:%.3f-%.3f" [expr {$centre - $south_pin_span - 5.0}] [expr {$centre - 5.0}]]
         } else {
-          set region [format "bottom:%.3f-%.3f" [expr {$centre + 5.0}] $core_x1]
+          set names [lmap name $names {expr {[dict exists $chain_column $name] ? [continue] : $name}}]
+          set region [format "bottom:%.3f-%.3f" [expr {$centre + 5.0}] [expr {$centre + $south_pin_span + 5.0}]]
         }
       }
     }
     set_io_pin_constraint -pin_names $names -region $region
     set_io_pin_constraint -pin_names $names -group -order
   }
+}
+
+# Each partition's chain ports stand on the south edge below its own scan pins, which
+# the upper and lower partition of a column have at the same x. Gathered at one end of
+# the edge, the chains of half the partitions crossed the centre of the die, some 400
+# nets on the spine and its bands, which had no room for them.
+foreach {column names} $chain_ports {
+  lassign [dict get $chain_pin_span $column] x0 x1
+  set middle [expr {($x0 + $x1) / 2}]
+  set region [format "bottom:%.3f-%.3f" [expr {$middle - $chain_pin_span_width / 2}] [expr {$middle + $chain_pin_span_width / 2}]]
+  set_io_pin_constraint -pin_names [lsort -dictionary $names] -region $region
 }
 place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer -min_distance $pin_min_distance -min_distance_in_tracks
 

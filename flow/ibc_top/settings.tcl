@@ -7,8 +7,8 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set partition_row_halo 0.54
+set channel_cell_reach 45.0         ;# um of each channel beside the spine that holds cells
 set partition_grid 0.048           ;# M5 tracks, where the partition pins lie
-set clock_channel 1                ;# lower-row channel that the clock runs up, counted from the west
 
 # PINS
 set clock_pins {core_clk core_rst_n reg_clk reg_rst_n}
@@ -21,6 +21,9 @@ set edge_pins {
 set side_pin_layer M6
 set edge_pin_layer M7
 set pin_min_distance 2             ;# tracks
+set ctu_pin_span 120               ;# um of the north edge, above the dispatcher at the centre
+set south_pin_span 100             ;# um beside the clock pins for the register port and the top's own chains
+set chain_pin_span_width 60        ;# um of the south edge below each column's partition scan pins
 
 # POWER GRID
 set rail_layers {M1 M2}
@@ -44,7 +47,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
 set scan_chain_plan 450
 set scan_chain_limit 500
-set scan_port_ranges {core_clk {0 19} reg_clk {20 21}}
+set scan_port_ranges {core_clk {0 35} reg_clk {36 37}}   ;# SCAN_TOP_CORE and SCAN_TOP_REG of the RTL
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
@@ -64,6 +67,9 @@ set setup_margin 0
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set routing_adjustment 0.25
+# Capacity held back on each layer for the detailed router. The spine's rails and pin
+# access crowd M2 and M3, while M6 and M7 carry only long buses over the partitions, whose
+# own M6 straps are already obstructions in their abstract.
+set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
 set route_end_iteration 64

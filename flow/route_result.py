@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Fails on router DRC violations or on negative slack after routing."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def drc_count(report):
+    text = report.read_text(errors="replace")
+    return len(re.findall(r"^\s*violation type:", text, re.MULTILINE | re.IGNORECASE))
+
+
+def slack(log):
+    text = log.read_text(errors="replace")
+    figures = {}
+    for name, pattern in (("setup", r"^worst slack max\s+(\S+)"), ("hold", r"^worst slack min\s+(\S+)"),
+                          ("tns", r"^tns max\s+(\S+)")):
+        found = re.findall(pattern, text, re.MULTILINE)
+        if found:
+            figures[name] = float(found[-1])
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--drc", action="store_true")
+    parser.add_argument("--slack", action="store_true")
+    options = parser.parse_args()
+    folder = options.build / options.level
+    failed = False
+
+    if options.drc:
+        report = folder / "route_drc.rpt"
+        if not report.is_file():
+            print(f"{options.level}: FAIL, {report} is missing")
+            return 1
+        count = drc_count(report)
+        print(f"{options.level}: {count} router DRC violations")
+        failed |= count > 0
+
+    if options.slack:
+        figures = slack(folder / "logs" / "route.log")
+        if "setup" not in figures or "hold" not in figures:
+            print(f"{options.level}: FAIL, the route log has no slack report")
+            return 1
+        print(f"{options.level}: WNS {figures['setup']:.1f} ps, TNS {figures.get('tns', 0.0):.1f} ps, "
+              f"worst hold {figures['hold']:.1f} ps at the slow corner")
+        failed |= figures["setup"] < 0 or figures["hold"] < 0
+
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
