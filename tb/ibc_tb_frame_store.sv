@@ -179,6 +179,28 @@ module ibc_tb_frame_store (
             check(reachable(ctu_desc[holder], tx, ty), $sformatf("refill AR id %0d for tile %0d,%0d unreachable from CTU %0d,%0d",
                                                                  id, tx, ty, ctu_desc[holder][5:0], ctu_desc[holder][11:6]));
           end
+
+          // Only partitions that hold a refinement slot refill, so no more than SEARCH.slots
+          // partitions can have refills in flight at once.
+          begin
+            bit refilling [8];
+            int count;
+            for (int i = 0; i < 8; i++) begin
+              refilling[i] = 1'b0;
+            end
+            refilling[id] = 1'b1;
+            for (int k = 0; k < bursts.size(); k++) begin
+              if (bursts[k].plane == 0 && bursts[k].id < 8) begin
+                refilling[bursts[k].id] = 1'b1;
+              end
+            end
+            count = 0;
+            for (int i = 0; i < 8; i++) begin
+              count += int'(refilling[i]);
+            end
+            check(count <= slots, $sformatf("refill AR id %0d makes %0d partitions refill at once with %0d slots",
+                                            id, count, slots));
+          end
         end
       end
     end
