@@ -41,3 +41,31 @@ the data outputs while their valid is high.
 
 Not run here: the mutant check itself, gate-level simulation and
 equivalence.
+
+Mutant check
+------------
+
+With the fix in, the mutant check of the top ran whole (2,329 s on 6
+cores, commit "Drop the partition's router DRC row"):
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 2329 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The control draw met its bar. The survivors of the draw over all modules
+were ``u_axi.outstanding[3]`` stuck at 0, ``fr_slot_req`` of a partition
+dropped at the start of refinement, a clock-gate enable of the decimated
+buffer stuck at 1, the first stage of the core reset synchronizer stuck
+at 1, and one key bit of a coarse list. The proof that would set aside
+equivalent mutants did not finish in 15 minutes.
+
+The slot mutant changes no result, only how many partitions refill at
+once. The frame store now fails a refill request that makes more
+partitions refill at once than ``SEARCH.slots``; with that mutant planted
+by hand the workload run fails at cycle 70,507 ("refill AR id 7 makes 4
+partitions refill at once with 3 slots"), and the unchanged RTL passes.
+The whole check has not been run again since; the control survivors
+(``top_track`` sent-column row select, the fetch arbiter's write pointer
+reset, a ``part_fetch`` state test and ``part_refine``'s active flag)
+still need tests of their own.
