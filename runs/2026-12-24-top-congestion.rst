@@ -60,3 +60,8 @@ half of the die instead of each row, with a middle register stage (saves
 buffers (about 1,900 um2); thinner partition M6 straps inside the band.
 
 Not reached: detailed routing, DRC and GDS of the top.
+
+In the CI rehearsal on these scripts (6 threads) the first global route
+pass fitted with free tracks everywhere, but the following repair left an
+overflow of 4,428,177, and after 37 minutes of rerouting the router
+stopped with GRT-0232. CI now stops that stage after 25 minutes.
