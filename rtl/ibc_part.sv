@@ -640,13 +640,16 @@ module ibc_part
   logic [LANES*128-1:0] lane_cur;
   logic [LANES*128-1:0] lane_ref;
   logic coarse_issue_d;
+  logic coarse_issue_dd;
   logic lane_enable;
 
-  // A coarse job needs the lanes in its issue cycle and the next one.
-  assign lane_enable = coarse_issue || coarse_issue_d || refine_active;
+  // A coarse job needs the lanes in its issue cycle and the LANE_LATENCY - 1 cycles after
+  // it, one edge a lane stage.
+  assign lane_enable = coarse_issue || coarse_issue_d || coarse_issue_dd || refine_active;
 
   always_ff @(posedge clk) begin
     coarse_issue_d <= coarse_issue;
+    coarse_issue_dd <= coarse_issue_d;
   end
 
   part_align u_align (

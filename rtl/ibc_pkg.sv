@@ -7,7 +7,7 @@ package ibc_pkg;
   // LANES AND PACING
   localparam int LANES = 8;  // 8 or 16; 8 comes nearest the planned cell count
   localparam int GROUPS = LANES / 4;
-  localparam int LANE_LATENCY = 2;
+  localparam int LANE_LATENCY = 3;
   localparam int BEAT_CYCLES = (128 + LANES - 1) / LANES;
   localparam int CAND_PER_CYCLE = LANES / 4;
 

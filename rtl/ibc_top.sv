@@ -294,39 +294,77 @@ module ibc_top
     .res_data(res_data)
   );
 
-  // BROADCAST SPINE STAGE
-  // Each row of four partitions gets its own copy of the broadcast register, placed
-  // beside that row, to halve the load of every bus bit.
-  logic [255:0] row_rd_data [2];
-  logic [3:0] row_fill_valid [2];
-  logic row_sweep_valid [2];
-  logic [5:0] row_sweep_band [2];
-  logic [6:0] row_sweep_beat [2];
-  logic row_flush [2];
-  logic [5:0] row_pic_width [2];
-  logic [11:0] row_pic_height [2];
-  logic [5:0] row_lag [2];
+  // BROADCAST SPINE STAGES
+  // The broadcast crosses the die in two register stages. The middle stage takes the AXI
+  // master's outputs; each half of the die (two columns of partitions, both rows) then
+  // gets its own copy, placed between its four partitions. No stage drives more than
+  // about half the die, and only one copy of the bus crosses the die's centre. Every
+  // partition gets its data, valids and flush two cycles after the AXI master, so their
+  // order is the master's.
+  // Half 0 holds partitions 0, 1, 4 and 5 (the western columns), half 1 holds 2, 3, 6
+  // and 7. A partition's fill valid in its half's copy is bit (p mod 2) + 2 * (p / 4).
+  logic [255:0] mid_rd_data;
+  logic [7:0] mid_fill_valid;
+  logic mid_sweep_valid;
+  logic [5:0] mid_sweep_band;
+  logic [6:0] mid_sweep_beat;
+  logic mid_flush;
+  logic [5:0] mid_pic_width;
+  logic [11:0] mid_pic_height;
+  logic [5:0] mid_lag;
 
-  for (genvar r = 0; r < 2; r++) begin : g_row
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      mid_fill_valid <= 8'd0;
+      mid_sweep_valid <= 1'b0;
+      mid_flush <= 1'b0;
+    end else begin
+      mid_fill_valid <= rd_fill_valid;
+      mid_sweep_valid <= rd_sweep_valid;
+      mid_flush <= pic_clear;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mid_rd_data <= rd_data;
+    mid_sweep_band <= rd_sweep_band;
+    mid_sweep_beat <= rd_sweep_beat;
+    mid_pic_width <= pic_width;
+    mid_pic_height <= pic_height;
+    mid_lag <= lag;
+  end
+
+  logic [255:0] half_rd_data [2];
+  logic [3:0] half_fill_valid [2];
+  logic half_sweep_valid [2];
+  logic [5:0] half_sweep_band [2];
+  logic [6:0] half_sweep_beat [2];
+  logic half_flush [2];
+  logic [5:0] half_pic_width [2];
+  logic [11:0] half_pic_height [2];
+  logic [5:0] half_lag [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
     always_ff @(posedge core_clk) begin
       if (!core_rst_sync_n) begin
-        row_fill_valid[r] <= 4'd0;
-        row_sweep_valid[r] <= 1'b0;
-        row_flush[r] <= 1'b0;
+        half_fill_valid[h] <= 4'd0;
+        half_sweep_valid[h] <= 1'b0;
+        half_flush[h] <= 1'b0;
       end else begin
-        row_fill_valid[r] <= rd_fill_valid[4*r +: 4];
-        row_sweep_valid[r] <= rd_sweep_valid;
-        row_flush[r] <= pic_clear;
+        half_fill_valid[h] <= {mid_fill_valid[2*h+5], mid_fill_valid[2*h+4],
+                               mid_fill_valid[2*h+1], mid_fill_valid[2*h]};
+        half_sweep_valid[h] <= mid_sweep_valid;
+        half_flush[h] <= mid_flush;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      row_rd_data[r] <= rd_data;
-      row_sweep_band[r] <= rd_sweep_band;
-      row_sweep_beat[r] <= rd_sweep_beat;
-      row_pic_width[r] <= pic_width;
-      row_pic_height[r] <= pic_height;
-      row_lag[r] <= lag;
+      half_rd_data[h] <= mid_rd_data;
+      half_sweep_band[h] <= mid_sweep_band;
+      half_sweep_beat[h] <= mid_sweep_beat;
+      half_pic_width[h] <= mid_pic_width;
+      half_pic_height[h] <= mid_pic_height;
+      half_lag[h] <= mid_lag;
     end
   end
 
@@ -352,21 +390,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[0]),
     .ctu_ready(part_ctu_ready[0]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[0]),
-    .cfg_pic_height(row_pic_height[0]),
-    .cfg_lag(row_lag[0]),
+    .cfg_pic_width(half_pic_width[0]),
+    .cfg_pic_height(half_pic_height[0]),
+    .cfg_lag(half_lag[0]),
     .fr_valid(fetch_valid_part[0]),
     .fr_ready(fetch_ready_spine[0]),
     .fr_data(fetch_data_part[0]),
     .fr_slot_req(slot_req_part[0]),
     .fr_slot_grant(slot_grant_spine[0]),
     .fr_sweep_req(sweep_want_part[0]),
-    .rd_data(row_rd_data[0]),
-    .rd_sweep_valid(row_sweep_valid[0]),
-    .rd_sweep_band(row_sweep_band[0]),
-    .rd_sweep_beat(row_sweep_beat[0]),
-    .rd_fill_valid(row_fill_valid[0][0]),
-    .rd_flush(row_flush[0]),
+    .rd_data(half_rd_data[0]),
+    .rd_sweep_valid(half_sweep_valid[0]),
+    .rd_sweep_band(half_sweep_band[0]),
+    .rd_sweep_beat(half_sweep_beat[0]),
+    .rd_fill_valid(half_fill_valid[0][0]),
+    .rd_flush(half_flush[0]),
     .res_valid(result_valid_part[0]),
     .res_ready(result_ready_spine[0]),
     .res_data(result_data_part[0]),
@@ -382,21 +420,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[1]),
     .ctu_ready(part_ctu_ready[1]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[0]),
-    .cfg_pic_height(row_pic_height[0]),
-    .cfg_lag(row_lag[0]),
+    .cfg_pic_width(half_pic_width[0]),
+    .cfg_pic_height(half_pic_height[0]),
+    .cfg_lag(half_lag[0]),
     .fr_valid(fetch_valid_part[1]),
     .fr_ready(fetch_ready_spine[1]),
     .fr_data(fetch_data_part[1]),
     .fr_slot_req(slot_req_part[1]),
     .fr_slot_grant(slot_grant_spine[1]),
     .fr_sweep_req(sweep_want_part[1]),
-    .rd_data(row_rd_data[0]),
-    .rd_sweep_valid(row_sweep_valid[0]),
-    .rd_sweep_band(row_sweep_band[0]),
-    .rd_sweep_beat(row_sweep_beat[0]),
-    .rd_fill_valid(row_fill_valid[0][1]),
-    .rd_flush(row_flush[0]),
+    .rd_data(half_rd_data[0]),
+    .rd_sweep_valid(half_sweep_valid[0]),
+    .rd_sweep_band(half_sweep_band[0]),
+    .rd_sweep_beat(half_sweep_beat[0]),
+    .rd_fill_valid(half_fill_valid[0][1]),
+    .rd_flush(half_flush[0]),
     .res_valid(result_valid_part[1]),
     .res_ready(result_ready_spine[1]),
     .res_data(result_data_part[1]),
@@ -412,21 +450,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[2]),
     .ctu_ready(part_ctu_ready[2]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[0]),
-    .cfg_pic_height(row_pic_height[0]),
-    .cfg_lag(row_lag[0]),
+    .cfg_pic_width(half_pic_width[1]),
+    .cfg_pic_height(half_pic_height[1]),
+    .cfg_lag(half_lag[1]),
     .fr_valid(fetch_valid_part[2]),
     .fr_ready(fetch_ready_spine[2]),
     .fr_data(fetch_data_part[2]),
     .fr_slot_req(slot_req_part[2]),
     .fr_slot_grant(slot_grant_spine[2]),
     .fr_sweep_req(sweep_want_part[2]),
-    .rd_data(row_rd_data[0]),
-    .rd_sweep_valid(row_sweep_valid[0]),
-    .rd_sweep_band(row_sweep_band[0]),
-    .rd_sweep_beat(row_sweep_beat[0]),
-    .rd_fill_valid(row_fill_valid[0][2]),
-    .rd_flush(row_flush[0]),
+    .rd_data(half_rd_data[1]),
+    .rd_sweep_valid(half_sweep_valid[1]),
+    .rd_sweep_band(half_sweep_band[1]),
+    .rd_sweep_beat(half_sweep_beat[1]),
+    .rd_fill_valid(half_fill_valid[1][0]),
+    .rd_flush(half_flush[1]),
     .res_valid(result_valid_part[2]),
     .res_ready(result_ready_spine[2]),
     .res_data(result_data_part[2]),
@@ -442,21 +480,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[3]),
     .ctu_ready(part_ctu_ready[3]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[0]),
-    .cfg_pic_height(row_pic_height[0]),
-    .cfg_lag(row_lag[0]),
+    .cfg_pic_width(half_pic_width[1]),
+    .cfg_pic_height(half_pic_height[1]),
+    .cfg_lag(half_lag[1]),
     .fr_valid(fetch_valid_part[3]),
     .fr_ready(fetch_ready_spine[3]),
     .fr_data(fetch_data_part[3]),
     .fr_slot_req(slot_req_part[3]),
     .fr_slot_grant(slot_grant_spine[3]),
     .fr_sweep_req(sweep_want_part[3]),
-    .rd_data(row_rd_data[0]),
-    .rd_sweep_valid(row_sweep_valid[0]),
-    .rd_sweep_band(row_sweep_band[0]),
-    .rd_sweep_beat(row_sweep_beat[0]),
-    .rd_fill_valid(row_fill_valid[0][3]),
-    .rd_flush(row_flush[0]),
+    .rd_data(half_rd_data[1]),
+    .rd_sweep_valid(half_sweep_valid[1]),
+    .rd_sweep_band(half_sweep_band[1]),
+    .rd_sweep_beat(half_sweep_beat[1]),
+    .rd_fill_valid(half_fill_valid[1][1]),
+    .rd_flush(half_flush[1]),
     .res_valid(result_valid_part[3]),
     .res_ready(result_ready_spine[3]),
     .res_data(result_data_part[3]),
@@ -472,21 +510,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[4]),
     .ctu_ready(part_ctu_ready[4]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[1]),
-    .cfg_pic_height(row_pic_height[1]),
-    .cfg_lag(row_lag[1]),
+    .cfg_pic_width(half_pic_width[0]),
+    .cfg_pic_height(half_pic_height[0]),
+    .cfg_lag(half_lag[0]),
     .fr_valid(fetch_valid_part[4]),
     .fr_ready(fetch_ready_spine[4]),
     .fr_data(fetch_data_part[4]),
     .fr_slot_req(slot_req_part[4]),
     .fr_slot_grant(slot_grant_spine[4]),
     .fr_sweep_req(sweep_want_part[4]),
-    .rd_data(row_rd_data[1]),
-    .rd_sweep_valid(row_sweep_valid[1]),
-    .rd_sweep_band(row_sweep_band[1]),
-    .rd_sweep_beat(row_sweep_beat[1]),
-    .rd_fill_valid(row_fill_valid[1][0]),
-    .rd_flush(row_flush[1]),
+    .rd_data(half_rd_data[0]),
+    .rd_sweep_valid(half_sweep_valid[0]),
+    .rd_sweep_band(half_sweep_band[0]),
+    .rd_sweep_beat(half_sweep_beat[0]),
+    .rd_fill_valid(half_fill_valid[0][2]),
+    .rd_flush(half_flush[0]),
     .res_valid(result_valid_part[4]),
     .res_ready(result_ready_spine[4]),
     .res_data(result_data_part[4]),
@@ -502,21 +540,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[5]),
     .ctu_ready(part_ctu_ready[5]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[1]),
-    .cfg_pic_height(row_pic_height[1]),
-    .cfg_lag(row_lag[1]),
+    .cfg_pic_width(half_pic_width[0]),
+    .cfg_pic_height(half_pic_height[0]),
+    .cfg_lag(half_lag[0]),
     .fr_valid(fetch_valid_part[5]),
     .fr_ready(fetch_ready_spine[5]),
     .fr_data(fetch_data_part[5]),
     .fr_slot_req(slot_req_part[5]),
     .fr_slot_grant(slot_grant_spine[5]),
     .fr_sweep_req(sweep_want_part[5]),
-    .rd_data(row_rd_data[1]),
-    .rd_sweep_valid(row_sweep_valid[1]),
-    .rd_sweep_band(row_sweep_band[1]),
-    .rd_sweep_beat(row_sweep_beat[1]),
-    .rd_fill_valid(row_fill_valid[1][1]),
-    .rd_flush(row_flush[1]),
+    .rd_data(half_rd_data[0]),
+    .rd_sweep_valid(half_sweep_valid[0]),
+    .rd_sweep_band(half_sweep_band[0]),
+    .rd_sweep_beat(half_sweep_beat[0]),
+    .rd_fill_valid(half_fill_valid[0][3]),
+    .rd_flush(half_flush[0]),
     .res_valid(result_valid_part[5]),
     .res_ready(result_ready_spine[5]),
     .res_data(result_data_part[5]),
@@ -532,21 +570,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[6]),
     .ctu_ready(part_ctu_ready[6]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[1]),
-    .cfg_pic_height(row_pic_height[1]),
-    .cfg_lag(row_lag[1]),
+    .cfg_pic_width(half_pic_width[1]),
+    .cfg_pic_height(half_pic_height[1]),
+    .cfg_lag(half_lag[1]),
     .fr_valid(fetch_valid_part[6]),
     .fr_ready(fetch_ready_spine[6]),
     .fr_data(fetch_data_part[6]),
     .fr_slot_req(slot_req_part[6]),
     .fr_slot_grant(slot_grant_spine[6]),
     .fr_sweep_req(sweep_want_part[6]),
-    .rd_data(row_rd_data[1]),
-    .rd_sweep_valid(row_sweep_valid[1]),
-    .rd_sweep_band(row_sweep_band[1]),
-    .rd_sweep_beat(row_sweep_beat[1]),
-    .rd_fill_valid(row_fill_valid[1][2]),
-    .rd_flush(row_flush[1]),
+    .rd_data(half_rd_data[1]),
+    .rd_sweep_valid(half_sweep_valid[1]),
+    .rd_sweep_band(half_sweep_band[1]),
+    .rd_sweep_beat(half_sweep_beat[1]),
+    .rd_fill_valid(half_fill_valid[1][2]),
+    .rd_flush(half_flush[1]),
     .res_valid(result_valid_part[6]),
     .res_ready(result_ready_spine[6]),
     .res_data(result_data_part[6]),
@@ -562,21 +600,21 @@ module ibc_top
     .ctu_valid(part_ctu_valid[7]),
     .ctu_ready(part_ctu_ready[7]),
     .ctu_data(part_ctu_data),
-    .cfg_pic_width(row_pic_width[1]),
-    .cfg_pic_height(row_pic_height[1]),
-    .cfg_lag(row_lag[1]),
+    .cfg_pic_width(half_pic_width[1]),
+    .cfg_pic_height(half_pic_height[1]),
+    .cfg_lag(half_lag[1]),
     .fr_valid(fetch_valid_part[7]),
     .fr_ready(fetch_ready_spine[7]),
     .fr_data(fetch_data_part[7]),
     .fr_slot_req(slot_req_part[7]),
     .fr_slot_grant(slot_grant_spine[7]),
     .fr_sweep_req(sweep_want_part[7]),
-    .rd_data(row_rd_data[1]),
-    .rd_sweep_valid(row_sweep_valid[1]),
-    .rd_sweep_band(row_sweep_band[1]),
-    .rd_sweep_beat(row_sweep_beat[1]),
-    .rd_fill_valid(row_fill_valid[1][3]),
-    .rd_flush(row_flush[1]),
+    .rd_data(half_rd_data[1]),
+    .rd_sweep_valid(half_sweep_valid[1]),
+    .rd_sweep_band(half_sweep_band[1]),
+    .rd_sweep_beat(half_sweep_beat[1]),
+    .rd_fill_valid(half_fill_valid[1][3]),
+    .rd_flush(half_flush[1]),
     .res_valid(result_valid_part[7]),
     .res_ready(result_ready_spine[7]),
     .res_data(result_data_part[7]),

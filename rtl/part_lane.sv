@@ -1,4 +1,5 @@
-// One SAD lane: sixteen absolute differences and their adder tree.
+// One SAD lane: sixteen absolute differences and their adder tree, in three register
+// stages (LANE_LATENCY): differences, the two 8-sample half sums, the sum.
 module part_lane (
   input  logic clk,
   input  logic [127:0] cur,
@@ -23,6 +24,7 @@ module part_lane (
   logic [7:0][8:0] level1;
   logic [3:0][9:0] level2;
   logic [1:0][10:0] level3;
+  logic [1:0][10:0] half_sum;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -36,8 +38,10 @@ module part_lane (
     end
   end
 
+  // The half sums are registered, so that no stage holds more than three adder levels.
   always_ff @(posedge clk) begin
-    sum <= {1'b0, level3[0]} + {1'b0, level3[1]};
+    half_sum <= level3;
+    sum <= {1'b0, half_sum[0]} + {1'b0, half_sum[1]};
   end
 
 endmodule
