@@ -144,8 +144,8 @@ bench:
 	$(call stage,$(BENCH_DIR)/build.sha256,$(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES),BENCH_COMMAND)
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | while read -r run; do \
 	  name=$${run//[^A-Za-z0-9=]/_}; \
-	  $(BENCH_DIR)/obj/V$(BENCH_TOP) $$run +period_ns=0.952 > $(BENCH_DIR)/$$name.log 2>&1 || true; \
-	  if tail -1 $(BENCH_DIR)/$$name.log | grep -q '^BENCH PASS'; then echo "bench $$run: pass"; \
+	  status=0; $(BENCH_DIR)/obj/V$(BENCH_TOP) $$run +period_ns=0.952 > $(BENCH_DIR)/$$name.log 2>&1 || status=$$?; \
+	  if [[ $$status == 0 ]] && grep -qx 'BENCH PASS' $(BENCH_DIR)/$$name.log; then echo "bench $$run: pass"; \
 	  else echo "bench $$run: FAIL, see $(BENCH_DIR)/$$name.log"; exit 1; fi; \
 	done
 
