@@ -190,7 +190,8 @@ Top level
        to ``core_clk``
 
 The top has no SRAM. Read data goes to all partitions on one 256-bit broadcast
-bus, with a valid for each partition's own fetches and a shared valid for
+bus, in two register stages (a middle stage and a copy for each half of the
+die), with a valid for each partition's own fetches and a shared valid for
 sweep beats. Sweep beats are paced from a small FIFO, so a partition never
 holds the broadcast back.
 
@@ -365,8 +366,11 @@ Clocks, resets and test
 * Clock gates (ASAP7 ICG cells behind a wrapper): one for each lane group of
   four lanes, the rank lists, and each SRAM's clock.
 * Every flop is reset synchronously or not at all, because no ASAP7 scan flop
-  has an asynchronous reset. Only the two reset synchronizers use the
-  asynchronous-reset flop, and they stay off the scan chains.
+  has an asynchronous reset. Only the reset synchronizers use the
+  asynchronous-reset flop, and they stay off the scan chains: one for
+  ``reg_clk`` and three for ``core_clk``, the core's own at the centre and one
+  beside each of the AXI and result ports, which gates that port's handshake
+  outputs.
 * Scan: flops are swapped for scan flops after the floorplan and stitched by
   location after the first global placement, at most 450 flops a chain
   against the limit of 500. The partitions' chains come out to top ports
@@ -379,12 +383,17 @@ Clocks, resets and test
 Critical paths
 --------------
 
-* SAD adder tree: the absolute differences are registered, then the 16-input
-  tree.
+* SAD adder tree: the absolute differences are registered, then the two
+  8-input half sums, then their sum (three lane stages, ``LANE_LATENCY``).
+  In one stage the 16-input tree took about 790 ps of full adders.
 * Fetch grant: eligibility registered one cycle ahead, round-robin and grant
   in the next.
 * Top-4 insert: four comparators in parallel against the stored list, one
   insert a cycle.
 * Coarse top-16 insert: ``LANES / 4`` candidates a cycle for each quadrant.
 * The broadcast and result buses across 1 mm: register stages at the spine,
-  at most two on the result path.
+  at most two on the result path. The read-data broadcast has a middle stage
+  and one copy for each half of the die (two columns of partitions, both
+  rows), so that no stage drives more than about half the die and one copy
+  of the bus crosses its centre. Every partition gets its data, valids and
+  flush two cycles after the AXI master.
