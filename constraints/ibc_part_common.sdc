@@ -52,9 +52,16 @@ set_output_delay {*}$outside -max $output_outside $fetch_outputs
 set_output_delay {*}$outside -min 0 $fetch_outputs
 
 # Read-data broadcast
+# The top drives these from its half-die broadcast copy, placed between its four
+# partitions, so its share is smaller than on the other ports. The least outside delay is
+# the copy's own clock-to-output and wire: hold padding for these 270 inputs then lies in
+# the top's short leg, not in front of the partition's input registers, where it cost the
+# setup paths about 100 ps at the slow corner.
 set read_inputs [get_ports rd_*]
-set_input_delay {*}$outside -max $input_outside $read_inputs
-set_input_delay {*}$outside -min 0 $read_inputs
+set read_outside 500
+set read_outside_min 20
+set_input_delay {*}$outside -max $read_outside $read_inputs
+set_input_delay {*}$outside -min $read_outside_min $read_inputs
 
 # Results
 set result_inputs [get_ports -filter "direction == input" res_*]

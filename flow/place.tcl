@@ -12,6 +12,11 @@ if {$place_routability} {
 # SCAN STITCH
 source $flow_dir/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every switching port gets its own buffer next to the pin, as sign-off's electrical check
+# asks. Clock ports and inputs held by case analysis are left out by the command.
+buffer_ports -buffer_cell $port_buffer_cell
+
 # REPAIR DESIGN
 estimate_parasitics -placement
 repair_design

@@ -43,7 +43,11 @@ def main():
         failed |= count > 0
 
     if options.slack:
-        figures = slack(folder / "logs" / "route.log")
+        # The ECO step after the router writes the last reports of the stage.
+        log = folder / "logs" / "route_eco.log"
+        if not log.is_file():
+            log = folder / "logs" / "route.log"
+        figures = slack(log)
         if "setup" not in figures or "hold" not in figures:
             print(f"{options.level}: FAIL, the route log has no slack report")
             return 1

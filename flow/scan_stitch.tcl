@@ -313,12 +313,42 @@ foreach chain $chains {
     lappend level_sinks [$inst findITerm SE]
   }
 }
-# Clock gates take the enable too, and join the tree after the flops.
+# Clock gates take the enable too. Each joins the list right after the flop nearest to
+# it, so that it shares a buffer with its neighbours: appended after the flops, the gates
+# of one group lay across the whole block, and a gate's SE pin saw 350 ps of slew.
+set gate_after {}
+set sink_centres [lmap sink $level_sinks {inst_centre [$sink getInst]}]
 foreach term [$enable_net getITerms] {
   if {[$term isInputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
-    lappend level_sinks $term
+    lassign [inst_centre [$term getInst]] gx gy
+    set best -1
+    set best_distance 1e30
+    set position 0
+    foreach centre $sink_centres {
+      lassign $centre x y
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $position
+      }
+      incr position
+    }
+    dict lappend gate_after $best $term
   }
 }
+set ordered {}
+if {[dict exists $gate_after -1]} {
+  lappend ordered {*}[dict get $gate_after -1]
+}
+set position 0
+foreach sink $level_sinks {
+  lappend ordered $sink
+  if {[dict exists $gate_after $position]} {
+    lappend ordered {*}[dict get $gate_after $position]
+  }
+  incr position
+}
+set level_sinks $ordered
 set tree_level 0
 while {[llength $level_sinks] > $scan_enable_fanout} {
   set next_sinks {}

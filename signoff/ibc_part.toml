@@ -100,6 +100,11 @@ name = "scan_*"
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# The read-data broadcast comes from the top's half-die copy next to the partition.
+[[timing.port]]
+name = "rd_*"
+input_ns = [0.02, 0.50]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.55]

@@ -49,6 +49,7 @@ set macro_grid_halo 1.0
 
 # PLACEMENT
 set place_density 0.6
+set port_buffer_cell BUFx2_ASAP7_75t_R  ;# the smallest buffer the tool would pick is a hold buffer
 set place_routability 1           ;# the lane adder trees crowd M2 and M3 and detour at global route
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}
 
