@@ -66,8 +66,7 @@ synth-top: platform
 floorplan_steps := floorplan pdn scan_swap
 place_steps := place
 cts_steps := cts
-route_steps := route
-gds_steps := gds
+route_steps := route route_eco
 views_steps := views
 PART_VIEW_STAGE ?= place
 
@@ -92,8 +91,7 @@ TOP_STAMP = build/ibc_top/$(1).sha256
 $(eval $(call layout_stage,floorplan,ibc_part,part,$(floorplan_steps),synth-part,$(call PART_STAMP,synth)))
 $(eval $(call layout_stage,place,ibc_part,part,$(place_steps),floorplan-part,$(call PART_STAMP,floorplan)))
 $(eval $(call layout_stage,cts,ibc_part,part,$(cts_steps),place-part,$(call PART_STAMP,place)))
-$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts)))
-$(eval $(call layout_stage,gds,ibc_part,part,$(gds_steps),route-part,$(call PART_STAMP,route)))
+$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts) flow/route_results.tcl))
 
 # The top is built from the partition's abstract and timing views. Until the partition is
 # routed they come from its placed database (PART_VIEW_STAGE).
@@ -112,8 +110,28 @@ views-part: $(PART_VIEW_STAGE)-part
 $(eval $(call layout_stage,floorplan,ibc_top,top,$(floorplan_steps),synth-top views-part,$(call TOP_STAMP,synth) $(call PART_STAMP,views)))
 $(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan)))
 $(eval $(call layout_stage,cts,ibc_top,top,$(cts_steps),place-top,$(call TOP_STAMP,place)))
-$(eval $(call layout_stage,route,ibc_top,top,$(route_steps),cts-top,$(call TOP_STAMP,cts)))
-$(eval $(call layout_stage,gds,ibc_top,top,$(gds_steps),route-top,$(call TOP_STAMP,route)))
+$(eval $(call layout_stage,route,ibc_top,top,$(route_steps),cts-top,$(call TOP_STAMP,cts) flow/route_results.tcl))
+
+# GDS
+# KLayout streams the routed DEF with the platform's layer map and merges the cells'
+# layouts; every cell stays an instance, and the top takes each partition's own GDS.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# gds_command LEVEL, EXTRA LEFS, BLOCK GDS
+gds_command = mkdir -p build/$(1)/logs && python3 flow/gds_merge.py --def build/$(1)/routed.def --top $(1) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) $(2) --cells $(GDS_CELLS) $(if $(3),--blocks $(3)) \
+  --allow-empty 'fakeram.*' --out build/$(1)/$(1).gds > build/$(1)/logs/gds.log 2>&1 \
+  || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+export GDS_PART_COMMAND = $(call gds_command,ibc_part,,)
+export GDS_TOP_COMMAND = $(call gds_command,ibc_top,build/ibc_part/ibc_part.lef,build/ibc_part/ibc_part.gds)
+.PHONY: gds-part gds-top
+gds-part: route-part
+	$(call stage,$(call PART_STAMP,gds),flow/gds_merge.py $(call PART_STAMP,route) $(PLATFORM_STAMP),GDS_PART_COMMAND)
+gds-top: route-top gds-part
+	$(call stage,$(call TOP_STAMP,gds),flow/gds_merge.py $(call TOP_STAMP,route) build/ibc_part/ibc_part.gds \
+	  build/ibc_part/ibc_part.lef $(PLATFORM_STAMP),GDS_TOP_COMMAND)
 
 # The scripts of one stage, for CI: make print-steps LEVEL=ibc_part STAGE=place
 print-steps:
