@@ -58,6 +58,7 @@ module top_axi
   logic [3:0] index_id;
   logic index_kind;
   logic [11:0] index_offset;
+  logic [5:0] index_column;
   logic [11:0] index_low;
   logic [3:0] index_len;
 
@@ -74,11 +75,16 @@ module top_axi
       index_id <= grant_id;
       index_kind <= grant_req.kind;
       index_len <= grant_req.beats_m1;
+      // A tile's index is tile_y * width + tile_x; the product is registered here and
+      // tile_x is added in the address stage, so that neither stage holds a multiplier
+      // and a carry chain together.
       if (grant_req.kind) begin
         index_offset <= {6'd0, grant_req.tile_y};
+        index_column <= 6'd0;
         index_low <= {grant_req.word, 5'd0};
       end else begin
-        index_offset <= {6'd0, grant_req.tile_y} * {6'd0, cfg_pic_width} + {6'd0, grant_req.tile_x};
+        index_offset <= {6'd0, grant_req.tile_y} * {6'd0, cfg_pic_width};
+        index_column <= grant_req.tile_x;
         index_low <= {grant_req.strip, grant_req.word[3:0], 5'd0};
       end
     end
@@ -105,7 +111,7 @@ module top_axi
     if (index_valid) begin
       address_id <= index_id;
       address_len <= index_len;
-      address <= {cfg_addr_hi, base + {8'd0, index_offset}, index_low};
+      address <= {cfg_addr_hi, base + {8'd0, index_offset} + {14'd0, index_column}, index_low};
     end
   end
 
@@ -195,18 +201,24 @@ module top_axi
   // OUTSTANDING BURSTS
   // Requests still queued under fetch_stop are not outstanding, so that the idle flag
   // can rise while the stop holds them.
+  // The count takes each AR handshake one cycle late (ar_fire_q), so that axi_arready,
+  // which arrives late from outside, meets only arvalid_q's own gate. In that cycle the
+  // request is neither valid nor counted, so ar_fire_q holds the idle flag low.
   logic [7:0] outstanding;
   logic burst_done;
+  logic ar_fire_q;
 
   assign burst_done = beat_valid && beat_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ar_fire_q <= 1'b0;
       outstanding <= 8'd0;
       axi_idle <= 1'b0;
     end else begin
-      outstanding <= outstanding + 8'(ar_fire) - 8'(burst_done);
-      axi_idle <= (outstanding == 8'd0) && !arvalid_q;
+      ar_fire_q <= ar_fire;
+      outstanding <= outstanding + 8'(ar_fire_q) - 8'(burst_done);
+      axi_idle <= (outstanding == 8'd0) && !arvalid_q && !ar_fire_q;
     end
   end
 
