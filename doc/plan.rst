@@ -368,9 +368,9 @@ Clocks, resets and test
 * Every flop is reset synchronously or not at all, because no ASAP7 scan flop
   has an asynchronous reset. Only the reset synchronizers use the
   asynchronous-reset flop, and they stay off the scan chains: one for
-  ``reg_clk`` and three for ``core_clk``, the core's own at the centre and one
-  beside each of the AXI and result ports, which gates that port's handshake
-  outputs.
+  ``reg_clk`` and four for ``core_clk``, the core's own at the centre and one
+  beside each of the AXI, CTU and result ports, which gates that port's
+  handshake outputs.
 * Scan: flops are swapped for scan flops after the floorplan and stitched by
   location after the first global placement, at most 450 flops a chain
   against the limit of 500. The partitions' chains come out to top ports

@@ -56,18 +56,26 @@ module ibc_top
     .rst_n(core_rst_sync_n)
   );
 
-  // The AXI port on the west edge and the result port on the east edge each gate their
-  // handshake outputs with a synchronizer of their own, placed beside the port, so that
-  // the gating does not cross the die from the centre. A copy may release one cycle
+  // The AXI port on the west edge, the CTU ports on the north edge and the result port on
+  // the east edge each gate their handshake outputs with a synchronizer of their own,
+  // placed beside the port, so that the gating does not cross the die from the centre or
+  // wait behind the core reset's buffer tree. A copy may release one cycle
   // apart from the core's synchronizer; the gated registers are low then, since no read
   // can be granted and no result collected in the first cycles after the release.
   logic axi_rst_sync_n;
+  logic ctu_rst_sync_n;
   logic res_rst_sync_n;
 
   ibc_reset_sync u_axi_reset_sync (
     .clk(core_clk),
     .arst_n(core_rst_n),
     .rst_n(axi_rst_sync_n)
+  );
+
+  ibc_reset_sync u_ctu_reset_sync (
+    .clk(core_clk),
+    .arst_n(core_rst_n),
+    .rst_n(ctu_rst_sync_n)
   );
 
   ibc_reset_sync u_res_reset_sync (
@@ -94,8 +102,8 @@ module ibc_top
   logic res_valid_q;
 
   assign cfg_ack = cfg_ack_q && reg_rst_sync_n;
-  assign ctu_ready = ctu_ready_q && core_rst_sync_n;
-  assign ctu_done_ready = ctu_done_ready_q && core_rst_sync_n;
+  assign ctu_ready = ctu_ready_q && ctu_rst_sync_n;
+  assign ctu_done_ready = ctu_done_ready_q && ctu_rst_sync_n;
   assign axi_arvalid = axi_arvalid_q && axi_rst_sync_n;
   assign axi_rready = axi_rready_q && axi_rst_sync_n;
   assign res_valid = res_valid_q && res_rst_sync_n;

@@ -48,7 +48,11 @@ module top_axi
 );
 
   localparam int AR_DEPTH = 4;
-  localparam int SWEEP_DEPTH = 16;
+  // Eight sweep beats cover 128 cycles of the pace, three times the workload's read
+  // latency of 40 cycles; a longer latency only slows the sweep. Sixteen took 4,096
+  // registers of the crowded spine.
+  localparam int SWEEP_DEPTH = 8;
+  localparam int SWEEP_AW = $clog2(SWEEP_DEPTH);
   localparam int SWEEP_BURST = 4;
   localparam int FILL_DEPTH = 4;
   localparam logic [3:0] SWEEP_ID = 4'd8;
@@ -283,8 +287,8 @@ module top_axi
 
   // SWEEP FIFO
   logic [255:0] sweep_fifo [SWEEP_DEPTH];
-  logic [3:0] fifo_write;
-  logic [3:0] fifo_read;
+  logic [SWEEP_AW-1:0] fifo_write;
+  logic [SWEEP_AW-1:0] fifo_read;
   logic [4:0] fifo_count;
   logic sweep_push;
   logic fill_beat;
@@ -300,15 +304,15 @@ module top_axi
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_write <= 4'd0;
-      fifo_read <= 4'd0;
+      fifo_write <= '0;
+      fifo_read <= '0;
       fifo_count <= 5'd0;
     end else begin
       if (sweep_push) begin
-        fifo_write <= fifo_write + 4'd1;
+        fifo_write <= fifo_write + SWEEP_AW'(1);
       end
       if (sweep_pop) begin
-        fifo_read <= fifo_read + 4'd1;
+        fifo_read <= fifo_read + SWEEP_AW'(1);
       end
       fifo_count <= fifo_count + 5'(sweep_push) - 5'(sweep_pop);
     end
