@@ -68,7 +68,7 @@ place_steps := place
 cts_steps := cts
 route_steps := route route_eco
 views_steps := views
-PART_VIEW_STAGE ?= place
+PART_VIEW_STAGE ?= route
 
 step_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 step_scripts = $(foreach step,$(2),$(call step_script,$(1),$(step)))
@@ -93,8 +93,9 @@ $(eval $(call layout_stage,place,ibc_part,part,$(place_steps),floorplan-part,$(c
 $(eval $(call layout_stage,cts,ibc_part,part,$(cts_steps),place-part,$(call PART_STAMP,place)))
 $(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts) flow/route_results.tcl))
 
-# The top is built from the partition's abstract and timing views. Until the partition is
-# routed they come from its placed database (PART_VIEW_STAGE).
+# The top is built from the partition's abstract and timing views, written from the routed
+# partition; PART_VIEW_STAGE=place writes them from its placed database, so that the top
+# can start before the partition is routed.
 place_database := placed
 route_database := routed
 # Each corner's view is written in a session of its own, so that no view takes another
@@ -249,6 +250,25 @@ ir-sum-bad:
 	mkdir -p build/cases/ir_sum_bad
 	python3 tests/cases/ir_sum_bad/make_case.py build/cases/ir_sum_bad
 	python3 tests/ir_sum.py build/cases/ir_sum_bad/ibc_part.json build/cases/ir_sum_bad/ibc_top.json
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, timing models, netlist, parasitics and constraints, gathered
+# in build/handoff/LEVEL. The partition's abstract and timing models are also committed in
+# views/ibc_part (make commit-views), and sign-off's [[rebuilt]] holds them to the built ones.
+PART_VIEWS := ibc_part.lef ibc_part_SS.lib ibc_part_TT.lib ibc_part_FF.lib
+handoff_files = build/$(1)/$(1).gds build/$(1)/final.v build/$(1)/$(1).spef \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_common.sdc
+.PHONY: handoff commit-views
+handoff: gds-part gds-top netlist-part netlist-top
+	$(MAKE) views-part PART_VIEW_STAGE=route
+	mkdir -p build/handoff/ibc_part build/handoff/ibc_top
+	cp $(call handoff_files,ibc_part) $(addprefix build/ibc_part/,$(PART_VIEWS)) build/handoff/ibc_part/
+	cp $(call handoff_files,ibc_top) build/handoff/ibc_top/
+	ls -l build/handoff/ibc_part build/handoff/ibc_top
+commit-views:
+	$(MAKE) views-part PART_VIEW_STAGE=route
+	mkdir -p views/ibc_part
+	cp $(addprefix build/ibc_part/,$(PART_VIEWS)) views/ibc_part/
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the partition routed before its views feed the top,

@@ -112,6 +112,16 @@ output_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal the ones the routed partition gives.
+[[rebuilt]]
+committed = "views/ibc_part/ibc_part.lef"
+built = "build/ibc_part/ibc_part.lef"
+
+[[rebuilt]]
+committed = "views/ibc_part/ibc_part_*.lib"
+built = "build/ibc_part/ibc_part_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
