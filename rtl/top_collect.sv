@@ -79,39 +79,34 @@ module top_collect
   assign in_ready = ready_q;
 
   // CU ARBITER
+  // The arbiter works in one-hot form: the channel after the last owner that has a word
+  // waiting, else the lowest one waiting. The word then comes through an AND-OR select of
+  // the eight heads, so that no channel number is encoded and decoded again on the way.
   logic locked;
-  logic [2:0] owner;
+  logic [7:0] owner;
   logic [1:0] words_left;
   logic [7:0] last_owner;
   logic [7:0] masked;
-  logic [2:0] choice;
-  logic [2:0] selected;
+  logic [7:0] masked_first;
+  logic [7:0] waiting_first;
+  logic [7:0] choice;
+  logic [7:0] selected;
   logic take;
   logic skid_valid;
 
-  always_comb begin
-    masked = waiting & ~((last_owner << 1) - 8'd1);
-    choice = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (waiting[i]) begin
-        choice = 3'(i);
-      end
-    end
-    for (int i = 7; i >= 0; i--) begin
-      if (masked[i]) begin
-        choice = 3'(i);
-      end
-    end
-  end
+  assign masked = waiting & ~((last_owner << 1) - 8'd1);
+  assign masked_first = masked & ~(masked - 8'd1);
+  assign waiting_first = waiting & ~(waiting - 8'd1);
+  assign choice = (masked != 8'd0) ? masked_first : waiting_first;
 
   assign selected = locked ? owner : choice;
-  assign take = !skid_valid && waiting[selected];
-  assign pop = take ? (8'd1 << selected) : 8'd0;
+  assign take = !skid_valid && ((waiting & selected) != 8'd0);
+  assign pop = take ? selected : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
-      owner <= 3'd0;
+      owner <= 8'd1;
       words_left <= 2'd0;
       last_owner <= 8'h80;
     end else if (take) begin
@@ -119,7 +114,7 @@ module top_collect
         locked <= 1'b1;
         owner <= choice;
         words_left <= 2'(CU_WORDS - 2);
-        last_owner <= 8'd1 << choice;
+        last_owner <= choice;
       end else if (words_left == 2'd0) begin
         locked <= 1'b0;
       end else begin
@@ -135,7 +130,12 @@ module top_collect
   logic [RES_W-1:0] word;
   logic out_free;
 
-  assign word = head[selected];
+  always_comb begin
+    word = '0;
+    for (int c = 0; c < 8; c++) begin
+      word = word | (head[c] & {RES_W{selected[c]}});
+    end
+  end
   assign out_free = !out_valid || res_ready;
 
   always_ff @(posedge clk) begin
@@ -173,7 +173,7 @@ module top_collect
   for (genvar c = 0; c < 8; c++) begin : g_check
     assign busy_channel[c] = waiting[c] || in_valid[c];
     assign alone[c] = ((busy_channel & ~(8'd1 << c)) == 8'd0)
-      && (!locked || (owner == 3'(c)))
+      && (!locked || owner[c])
       && ((count[c] == 4'd0) || ((count[c] == 4'd1) && pop[c]))
       && !skid_valid;
 

@@ -233,14 +233,14 @@ module top_fetch
   logic check_ok;
   logic row_valid;
   logic [5:0] row_done;
-  logic [6:0] row_need;
+  logic row_bounded;
+  logic [6:0] row_bound;
+  logic [6:0] check_xy;
   logic [5:0] lag;
   logic [5:0] first_row;
   logic [5:0] row_top;
   logic [6:0] reach;
   logic [6:0] reach_limit;
-  logic [6:0] need_next;
-  logic [6:0] need_here;
   logic [5:0] x_part;
   logic [5:0] y_part;
   logic [5:0] tile_y0_part;
@@ -258,10 +258,12 @@ module top_fetch
   assign row_top = (tile_y0_part > slice_y_part) ? tile_y0_part : slice_y_part;
   assign first_row = (row_top < y_part) ? row_top : y_part;
 
-  assign reach = {1'b0, check_x} + {1'b0, check_y} - {1'b0, check_row};
+  // A row above the CTU's own needs its done columns past the wavefront reach (x + y - row,
+  // at most the tile's last column); the CTU's own row needs them past x - lag. The check
+  // fails where the done count is at most that bound. check_xy holds x + y from the scan
+  // cycle, so that the row cycle has one subtraction ahead of the bound's register.
+  assign reach = check_xy - {1'b0, check_row};
   assign reach_limit = (reach < {1'b0, check_x1}) ? reach : {1'b0, check_x1};
-  assign need_here = ({1'b0, check_x} >= {1'b0, lag}) ? {1'b0, check_x} - {1'b0, lag} + 7'd1 : 7'd0;
-  assign need_next = (check_row == check_y) ? need_here : reach_limit + 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pic_clear) begin
@@ -302,6 +304,7 @@ module top_fetch
       check_row <= first_row;
       check_x <= x_part;
       check_y <= y_part;
+      check_xy <= {1'b0, x_part} + {1'b0, y_part};
       check_x1 <= x1_part;
     end else if (check_state == CHECK_ROWS) begin
       check_row <= check_row + 6'd1;
@@ -310,13 +313,19 @@ module top_fetch
 
   always_ff @(posedge clk) begin
     row_done <= (check_row < 6'(MAX_CTU_ROWS)) ? columns[check_row] : 6'd0;
-    row_need <= need_next;
+    if (check_row == check_y) begin
+      row_bounded <= check_x >= lag;
+      row_bound <= {1'b0, check_x} - {1'b0, lag};
+    end else begin
+      row_bounded <= 1'b1;
+      row_bound <= reach_limit;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (check_state == CHECK_SCAN) begin
       check_ok <= 1'b1;
-    end else if (row_valid && ({1'b0, row_done} < row_need)) begin
+    end else if (row_valid && row_bounded && ({1'b0, row_done} <= row_bound)) begin
       check_ok <= 1'b0;
     end
   end
