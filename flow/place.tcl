@@ -14,8 +14,14 @@ source $flow_dir/scan_stitch.tcl
 
 # PORT BUFFERS
 # Every switching port gets its own buffer next to the pin, as sign-off's electrical check
-# asks. Clock ports and inputs held by case analysis are left out by the command.
+# asks. Clock ports and inputs held by case analysis are left out by the command. Hold
+# repair had resized a scan output's buffer to the kit's hold buffer, whose input then
+# broke the slew limit, so they keep their cell.
+set before [llength [get_cells -quiet {input* output*}]]
 buffer_ports -buffer_cell $port_buffer_cell
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
+puts "port buffers: [expr {[llength $port_buffers] - $before}] inserted and kept"
 
 # REPAIR DESIGN
 estimate_parasitics -placement

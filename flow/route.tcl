@@ -10,14 +10,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Slew and load keep a margin, since sign-off's extraction read two pins 5 to 25% over the
+# slew limit that the repair on global routes had met.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair can leave its weak delay cells over their slew and load limits, so the limits
 # are repaired last.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental
 

@@ -84,5 +84,7 @@ set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set routing_adjustment 0.2
+set repair_slew_margin 20          ;# percent of each limit kept in hand by the repair on global routes
+set repair_cap_margin 10
 set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
 set route_end_iteration 64
