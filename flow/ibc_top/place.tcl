@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 source [file dirname [info script]]/../common.tcl
 open_stage scan
+set_opt_config -area_per_period $area_per_period
 
 # SYNCHRONIZER PAIRS
 # The net from each synchronizer's first stage to its second is kept free of buffers, so
@@ -12,16 +13,158 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
         [$term getNet] setDoNotTouch 1
         lappend synchronizer_nets [$term getNet]
+        # Synthesis may put an inverter between the stages; its output net is kept too,
+        # since timing-driven placement keeps the buffers that it inserts.
+        foreach load [[$term getNet] getITerms] {
+          set cell [$load getInst]
+          set out [$cell findITerm Y]
+          if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+            [$out getNet] setDoNotTouch 1
+            lappend synchronizer_nets [$out getNet]
+          }
+        }
       }
     }
   }
 }
 
 # GLOBAL PLACEMENT
+# The first pass leaves the netlist alone, so that no buffer is strung along a path whose
+# register then moves to its pin; the pass after the port registers repairs.
 if {$place_routability} {
-  global_placement -timing_driven -routability_driven -density $place_density
+  global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 } else {
-  global_placement -timing_driven -density $place_density
+  global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+}
+
+# PORT REGISTERS
+# Every AXI and CTU port is registered at the top, but global placement left many of
+# those registers by the logic that feeds them, up to 460 um from their pins (-121 ps on
+# axi_araddr, -172 ps from axi_arready). Each register that drives an output port, or that
+# an input port reaches through at most two gates, is moved into the spine beside its pin
+# (below it, for the CTU ports on the north edge) and held there while placement goes on
+# around it. A reset synchronizer moves as a pair. The result registers stay with the
+# collector: their ports have the most room (380 ps outside), and moved to the east edge
+# they left the collector's own logic 290 um from its register (-35 ps).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spine_low 0
+set spine_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  if {[$inst getOrient] eq "R0"} {
+    set spine_low [expr {max($spine_low, [[$inst getBBox] yMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [[$inst getBBox] yMin])}]
+  }
+}
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![is_register $inst] && [$master getMTermCount] <= 6}]
+}
+# Registers that drive the net, through at most DEPTH gates
+proc drivers_of {net depth} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {$depth > 0 && [is_gate $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[drivers_of [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+# Registers whose data input the net reaches, through at most DEPTH gates
+proc loads_of {net depth} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[is_register $inst]} {
+      if {[[$term getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && [is_gate $inst]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[loads_of [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+set moved {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp $port_register_groups $name] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set registers [drivers_of [$bterm getNet] 2]
+  } else {
+    set registers [loads_of [$bterm getNet] 2]
+  }
+  if {[llength $registers] == 0 || [llength $registers] > $port_register_limit} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach inst $registers {
+    set partner ""
+    if {[regexp {^(.*reset_sync)\.rst_n} [$inst getName] -> prefix]} {
+      foreach other [$block getInsts] {
+        if {[string match "${prefix}.meta*" [$other getName]]} {
+          set partner $other
+        }
+      }
+    }
+    foreach cell [concat [list $inst] $partner] {
+      if {[dict exists $moved [$cell getName]]} {
+        continue
+      }
+      set width [[$cell getMaster] getWidth]
+      set height [[$cell getMaster] getHeight]
+      if {[$pin yMin] >= [$core yMax]} {
+        # North edge: the upper edge of the spine, below the pin
+        set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {$spine_high - $height}]
+      } elseif {[$pin xMin] < ([$core xMin] + [$core xMax]) / 2} {
+        set x [$core xMin]
+        set y [expr {min(max($pin_y, $spine_low), $spine_high - $height)}]
+      } else {
+        set x [expr {[$core xMax] - $width}]
+        set y [expr {min(max($pin_y, $spine_low), $spine_high - $height)}]
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus LOCKED
+      dict set moved [$cell getName] $cell
+    }
+  }
+}
+puts "port registers: [dict size $moved] moved beside their pins"
+if {$place_routability} {
+  global_placement -incremental -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -incremental -timing_driven -density $place_density
+}
+dict for {name cell} $moved {
+  $cell setPlacementStatus PLACED
 }
 
 # The stitch connects the second stage's scan input to that same net.
@@ -31,6 +174,17 @@ foreach net $synchronizer_nets {
 
 # SCAN STITCH
 source $flow_dir/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every switching port gets its own buffer next to the pin, as sign-off's electrical check
+# asks. Clock ports and inputs held by case analysis are left out by the command. Timing
+# repair had resized some to the kit's hold buffer (226 ps on ctu_ready), so they keep
+# their cell.
+set before [llength [get_cells -quiet {input* output*}]]
+buffer_ports -buffer_cell $port_buffer_cell
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
+puts "port buffers: [expr {[llength $port_buffers] - $before}] inserted and kept"
 
 # REPAIR DESIGN
 estimate_parasitics -placement

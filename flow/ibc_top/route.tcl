@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 source [file dirname [info script]]/../common.tcl
 open_stage cts 1 $timing_corners
+set_opt_config -area_per_period $area_per_period
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $routing_adjustments {

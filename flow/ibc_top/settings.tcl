@@ -7,7 +7,7 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set partition_row_halo 0.54
-set channel_cell_reach 45.0         ;# um of each channel beside the spine that holds cells
+set channel_cell_reach 90.0         ;# um of each channel beside the spine that holds cells
 set partition_grid 0.048           ;# M5 tracks, where the partition pins lie
 
 # PINS
@@ -40,6 +40,12 @@ set supply_pin_layer M9
 
 # PLACEMENT
 set place_density 0.6
+set port_buffer_cell BUFx4_ASAP7_75t_R  ;# the smallest buffer the tool would pick is a hold buffer
+set port_register_limit 4          ;# a port that reaches more registers keeps them where they lie
+set port_register_groups {^(axi|ctu)_}   ;# ports whose registers are moved beside their pins
+# Area that timing repair may spend for 1% of the period. With the default, repair stopped
+# at -98 ps after placement with 5,600 um2 of the rows still free.
+set area_per_period 20
 set place_routability 1            ;# the spine's wiring is the limit at the top
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}
 
