@@ -156,6 +156,9 @@ module ibc_top
   logic [7:0] part_ctu_ready;
   logic [127:0] part_ctu_data;
   logic pic_start_ok;
+  // A pic_start descriptor also waits until no sweep beat of the old picture is queued
+  // or in flight, so that none is broadcast under the new picture's plane.
+  logic sweep_idle;
   logic ctu_accept;
   logic [5:0] accept_x;
   logic [5:0] accept_y;
@@ -179,7 +182,7 @@ module ibc_top
     .part_ready(part_ctu_ready),
     .part_data(part_ctu_data),
     .part_busy(busy_spine),
-    .pic_start_ok(pic_start_ok),
+    .pic_start_ok(pic_start_ok && sweep_idle),
     .ctu_accept(ctu_accept),
     .accept_x(accept_x),
     .accept_y(accept_y),
@@ -302,6 +305,7 @@ module ibc_top
     .rd_sweep_band(rd_sweep_band),
     .rd_sweep_beat(rd_sweep_beat),
     .axi_idle(axi_idle),
+    .sweep_idle(sweep_idle),
     .clear_axi_error(clear_axi_error),
     .axi_error(axi_error)
   );

@@ -43,6 +43,7 @@ module top_axi
   output logic [6:0] rd_sweep_beat,
 
   output logic axi_idle,
+  output logic sweep_idle,
   input  logic clear_axi_error,
   output logic axi_error
 );
@@ -285,6 +286,15 @@ module top_axi
     end
   end
 
+  // Reserved beats are those granted and not yet broadcast, in flight or queued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_idle <= 1'b0;
+    end else begin
+      sweep_idle <= !sweep_on && !sweep_req && (sweep_reserved == 5'd0);
+    end
+  end
+
   // SWEEP FIFO
   logic [255:0] sweep_fifo [SWEEP_DEPTH];
   logic [SWEEP_AW-1:0] fifo_write;
@@ -315,6 +325,14 @@ module top_axi
         fifo_read <= fifo_read + SWEEP_AW'(1);
       end
       fifo_count <= fifo_count + 5'(sweep_push) - 5'(sweep_pop);
+    end
+  end
+
+  // The read channel is never stalled, so a sweep beat must always find room.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!sweep_push || sweep_pop || (fifo_count < 5'(SWEEP_DEPTH)))
+      else $error("sweep FIFO overflow");
     end
   end
 
