@@ -136,3 +136,91 @@ The architecture changes of S1 to S5 (slot condition, picture start, input
 order, per-CU legality, strip format and bank map) were checked against the
 same budgets: the cycle and read budgets in the plan use the 1,920-byte window,
 and the bank map keeps one read of all eight banks for 4 strips by 4 rows.
+
+Changes after the first layout
+------------------------------
+
+The changes made for timing and routing at the top (two-stage broadcast,
+three lane stages, reset synchronizers at the ports, eight-beat sweep FIFO,
+late AR count, channel rows) were reviewed the same way, against the
+requirements and the plan alone. Rows C4 and C5 describe what the plan did
+not say and the RTL already did; their test is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The reserved bands cannot carry the buses: a 51.75 um band holds 808
+       M6 tracks before straps, the plan claimed about 1,300, and the buses
+       over one row at the worst x need about 960.
+     - None yet. The plan now gives the band's real capacity; the top does
+       not route (runs record of the top's routing).
+     - Top global route, ``runs/2026-12-24-top-routing.rst``: open
+   * - C2
+     - low
+     - The floorplan text gave the planned outlines (260 x 130 um,
+       1,080 x 280 um) and not the built ones, nor the channel rows.
+     - Floorplan and Sizing give the built outlines and the 90 um channel
+       rows.
+     - ``make floorplan-*``: the floorplan check on the placed databases
+   * - C3
+     - high
+     - With eight beats and bursts of four, the sweep keeps its pace only for
+       a read round trip of at most 64 cycles; at 100 cycles coarse search
+       slows by about 37,800 cycles a CTU. Sixteen beats covered 192.
+     - None in the RTL: the sixteen-beat FIFO took 4,096 registers of a spine
+       that was 82% full. The plan states the 64-cycle bound.
+     - ``axi_latency`` (latency 2 and 300) passes with equal results; the
+       workload runs at 40 cycles. Open for integration.
+   * - C4
+     - high
+     - A second sweep burst granted before the first is counted would
+       overflow the FIFO, since the read channel is never stalled.
+     - The burst is reserved in its grant cycle and the next request is
+       formed only after the reservation counts (the plan now says so).
+     - Assertion in ``top_axi`` that a sweep beat always finds room, in
+       every run
+   * - C5
+     - medium
+     - A fill burst holding the bus delays sweep beats, and the delay is never
+       recovered.
+     - A due sweep beat goes ahead of fill beats, which wait in a queue of
+       four (the plan now says so).
+     - ``workload``: ``ctu_cycles`` with the sweep and refills together
+   * - C6
+     - high
+     - Sweep beats of the old picture, queued or in flight at ``pic_start``,
+       reach a partition of the new picture under the new plane's band
+       numbers.
+     - A ``pic_start`` descriptor also waits until no sweep beat is queued
+       or in flight (Interface).
+     - ``pic_change`` passes with the rule; no run yet holds a sweep beat in
+       flight at a picture start, so the case itself is not reproduced
+   * - C7
+     - low
+     - A port's reset synchronizer may release one cycle after the core's; a
+       gated output whose register could rise in the first cycle after the
+       release would pass a handshake that the core does not see.
+     - Every gated register is cleared by the core reset and needs a cycle
+       after the release to rise, so the two releases meet at one edge.
+     - ``resets``; the four-state reset check
+   * - C8
+     - medium
+     - ``STATUS.axi_idle`` can read 1 before ``CTRL.fetch_stop`` has crossed
+       to the core, and a read issued in that window returns after the reset.
+     - None in the RTL. Software waits 16 ``reg_clk`` cycles after writing
+       ``fetch_stop`` before it polls ``axi_idle`` (Interface, resets).
+     - Open
+   * - C9
+     - low
+     - The result-latency case of R3 was raised again for the 8x8 CUs of a
+       16x16 block.
+     - As R3: CUs of a partition close at least 4 cycles apart.
+     - Assertion in ``part_rank``, in every run

@@ -230,10 +230,12 @@ partition whose search needs a CTU that is still queued behind it.
 A descriptor with ``pic_start`` is accepted only once every partition is free
 and every CTU accepted since the previous ``pic_start`` has had its CTU-done
 message (in each CTU row, the done columns reach past the last column sent in
-that row). When it is accepted the
+that row), and no sweep beat of the decimated plane is queued or in flight.
+When it is accepted the
 tracker is cleared and every partition drops its cached tiles. A CTU-done
 message that arrives late therefore never marks a CTU of the next picture as
-done, and no partition ever reads a tile of the previous picture. A descriptor
+done, and no partition ever reads a tile or a sweep beat of the previous
+picture. A descriptor
 without ``pic_start`` while no picture is open is searched with nothing done, so
 it finds no vectors. A picture closes (``STATUS.pic_open`` falls and the tracker
 is cleared) when all ``W_c * R`` of its CTUs are done.
@@ -458,5 +460,6 @@ asserted.
 
 A reset of ``core_clk`` alone cannot tell old read beats from new ones, so the
 read channel's interconnect must be reset with ``core_rst_n``. To reset
-without that, software sets ``CTRL.fetch_stop``, waits for
-``STATUS.axi_idle`` and only then asserts ``core_rst_n``.
+without that, software sets ``CTRL.fetch_stop``, waits 16 ``reg_clk`` cycles
+so that the core has taken it (``STATUS.axi_idle`` can read 1 before then),
+waits for ``STATUS.axi_idle`` and only then asserts ``core_rst_n``.

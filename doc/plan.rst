@@ -192,8 +192,14 @@ Top level
 The top has no SRAM. Read data goes to all partitions on one 256-bit broadcast
 bus, in two register stages (a middle stage and a copy for each half of the
 die), with a valid for each partition's own fetches and a shared valid for
-sweep beats. Sweep beats are paced from a small FIFO, so a partition never
-holds the broadcast back.
+sweep beats. Sweep beats are paced from a FIFO of eight beats, one beat every
+``ceil(128 / LANES)`` cycles, so a partition never holds the broadcast back. A
+burst of up to four beats is requested only when the FIFO has room for it,
+counting the beats granted and not yet broadcast. The pace therefore holds
+for a read round trip of up to (8 - 4) x 16 = 64 cycles at 8 lanes; a longer
+one slows the sweep and with it the coarse search. A due sweep beat takes the
+bus ahead of a fill beat, which waits in a queue of four; only a full queue
+makes the sweep beat wait.
 
 The fetch grant is a wavefront compare and a round-robin over eight partitions
 and the sweep in one cycle. The compare (is the requested tile's CTU done) is
@@ -313,10 +319,11 @@ at 8, against the planned 38,000. The excess is storage that the data flow
 needs: the reference window and the double-buffered current block
 (7,776 flops), the 21 top-4 lists, and the exact top-16 coarse lists with
 ``LANES / 4`` inserts a cycle for each quadrant. Eight lanes come nearest
-the plan, so ``LANES`` is 8, and after two area cuts the partition is about
-93,000 cells (22,600 flops). The outline grows with it: at 62% starting
-utilization the partition needs about 325 x 164 um, and the top about
-1,340 x 350 um. The top logic came to about 43,000 cells against 22,000.
+the plan, so ``LANES`` is 8, and after two area cuts and the third lane
+stage the partition is 93,799 cells (23,167 flops). The outline grows with
+it: at 62% starting utilization the partition is 308.12 x 155.25 um, and the
+top 1272.54 x 332.24 um. The top logic is 37,586 cells (13,638 flops)
+against 22,000.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -332,7 +339,7 @@ on the M9 straps, and sign-off takes those pads as the power sources.
 Floorplan
 ---------
 
-* Partition: a rectangle of about 1:2 (about 260 x 130 um), every pin on the
+* Partition: a rectangle of about 1:2 (308.12 x 155.25 um), every pin on the
   long edge that faces the spine, grouped by interface. The eight tile SRAMs
   stand along the far edge as four facing pairs (MY and R0), and each pair's
   channel holds the rotation into the lanes. The CTU and decimated-buffer
@@ -340,11 +347,13 @@ Floorplan
   the macros and the pins.
 * The band of the partition nearest the spine, a third of its height,
   carries no partition M6 wire except power straps. The top uses these bands
-  for the read-data broadcast and the result buses, about 1,300 tracks over
-  each row of partitions.
-* Top: about 1,080 x 280 um. Two rows of four partitions with 10 um channels.
+  for the read-data broadcast and the result buses. A band is 51.75 um high,
+  808 M6 tracks, of which the partition's straps leave about 600 free.
+* Top: 1272.54 x 332.24 um. Two rows of four partitions with 10 um channels.
   The upper row is mirrored (MX), so both rows face a 10 um horizontal spine
-  that holds the top logic (about 2,900 um2 of cells, 27% of the spine). The
+  that holds the top logic. The channels hold cells within 90 um of the
+  spine, next to the partitions' pin ends, and are closed to cells further
+  out. After the clock tree the top logic fills about 59% of those rows. The
   AXI pins spread over the west end of the spine and the two reserved bands.
   The CTU and CTU-done pins are on the north edge, the results on the east
   edge, and the register port, scan, clocks and resets on the south edge. The
