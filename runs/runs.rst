@@ -90,10 +90,32 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - not reached
      - 1269.95 x 331.70 um
 
+   * - Partition with port buffers and lane stage (2026-12-24-partition-signoff)
+     - ibc_part
+     - routed, GDS
+     - +16.6 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - 0
+     - 308.12 x 155.25 um, 70%
+   * - Top, frozen RTL (2026-12-24-top-routing)
+     - ibc_top
+     - clock tree
+     - +2.7 ps
+     - 0
+     - +17.2 ps
+     - 21% of die, 352%, 10,135 edges short
+     - not reached
+     - 1272.54 x 332.24 um
+
 Other records: 2026-12-23-bench (testbench and workload figures),
 2026-12-23-mutant-baseline (the RTL as the mutant check reads it),
 2026-12-23-coverage.
 
-``ibc_part_routed.png`` is the routed partition: standard-cell area
-(orange) and the SRAMs under the M6 straps (cyan), with the spine edge at
-the top.
+``ibc_part_routed.png`` is the routed partition from its GDS: first-metal
+rails and cells (orange), M6 wiring and straps (blue) and the SRAMs (dark),
+with the reserved band and the spine edge at the top. ``ibc_top_cts.png`` is
+the top after its clock tree, from its DEF and the partition abstracts: M7
+straps and wiring (red), the partitions' M6 (blue) and the spine across the
+middle. Both are drawn by ``make pictures``.
