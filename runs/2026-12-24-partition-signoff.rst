@@ -89,13 +89,29 @@ merged by KLayout:
 The run was then stopped by the machine's memory limit (a second sign-off
 run, the top's mutant check in a CI rehearsal, was going at the same time),
 before ``drc``, ``gatesim``, ``mutants``, ``goals`` and ``record`` and
-before it wrote its report. Those checks ran again on their own (below).
+before it wrote its report.
 
 The VSS drop is 0.64% against the partition's share of 0.6%, at a clock
 buffer in the lower third, the part furthest from where the top feeds the
 M6 straps from M7. VDD passed. The fix for the next layout is a wider or
 denser M6 strap set below the reserved band, where the partition's own
 wiring leaves room; it changes the abstract, so the top follows.
+
+The checks that the lost run had not reached, run again with ``--only``:
+
+::
+
+   PASS  gatesim      22 of 22 items passed, 4104 s
+   PASS  drc          3 of 3 items passed, 4478 s
+   FAIL  mutants      1 of 2 items passed, 5398 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+
+The control-logic bar is met. The five survivors of the draw over all
+modules: a bit of the tile-row compare in ``part_check``, the next-row tag
+match in ``part_tile_cache``, the row bound and a list key bit in
+``part_coarse``, and ``two_cols`` in ``part_fetch``; three control
+mutants survived too (``dec_done``, ``part_check``'s ready, a ``part_fetch``
+state). None has a better test yet; they stay listed.
 
 Not run or not judged: ``record`` (no whole run finished to write
 ``runs/signoff.csv``), and the SRAM power and timing, which rest on
