@@ -125,6 +125,11 @@ M6 bands over the partitions carry little of it, although their straps leave
 about 600 of 808 tracks free in each. Halving the layer adjustments changed the
 overflow by 10%, so the shortage is not a margin setting.
 
+A run that let global routing finish with its overflow (``-allow_congestion``)
+went on to the repair on global routes: the detoured routes put setup at
+-861 ps, and the repair stayed between -454 and -587 ps. It was stopped
+before the detailed router, since it was not converging.
+
 A spine gcell of 0.57 um offers about 22 horizontal tracks on M2, M4 and M6,
 the spine about 390. Every partition pin (634 a partition, all on the
 spine-facing edge) and every long bus enters those rows; the bands are
