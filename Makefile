@@ -113,6 +113,15 @@ $(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call
 $(eval $(call layout_stage,cts,ibc_top,top,$(cts_steps),place-top,$(call TOP_STAMP,place)))
 $(eval $(call layout_stage,route,ibc_top,top,$(route_steps),cts-top,$(call TOP_STAMP,cts) flow/route_results.tcl))
 
+# WIRE DEMAND
+# Horizontal wire demand of the top after its clock tree, by the unit or partition pin
+# that drives it (runs/2026-12-24-top-demand.rst)
+.PHONY: wire-demand
+wire-demand: cts-top
+	mkdir -p build/wire_demand
+	DEMAND_OUT=build/wire_demand/pins.tsv $(call pnr_run,ibc_top,flow/wire_demand.tcl,build/wire_demand/pins.log)
+	python3 flow/wire_demand.py build/wire_demand/pins.tsv
+
 # GDS
 # KLayout streams the routed DEF with the platform's layer map and merges the cells'
 # layouts; every cell stays an instance, and the top takes each partition's own GDS.

@@ -175,6 +175,51 @@ foreach net $synchronizer_nets {
 # SCAN STITCH
 source $flow_dir/scan_stitch.tcl
 
+# PORTS OF PARTITION PINS
+# A port that runs straight to a partition pin (the partitions' chains) lies on the south
+# edge, below the partitions, where there are no rows. Its port buffer was legalized up to
+# 200 um aside, and the buffers that placement had strung on the net followed, so those
+# nets crossed the spine lengthwise. The placement buffers come out here, and the port
+# buffer is put into the spine beside its partition pin further down.
+proc partition_pin_behind {net visited} {
+  global partition_master
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      return [list $term $visited]
+    }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[lsearch -exact $visited [$inst getName]] >= 0 || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL" && [$other getNet] ne $net && ([$other isInputSignal] || [$other isOutputSignal])} {
+        set found [partition_pin_behind [$other getNet] [concat $visited [list [$inst getName]]]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+set strung {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set found [partition_pin_behind [$bterm getNet] {}]
+  if {$found ne ""} {
+    lappend strung {*}[lindex $found 1]
+  }
+}
+if {[llength $strung] > 0} {
+  remove_buffers {*}$strung
+}
+puts "ports of partition pins: [llength $strung] placement buffers removed"
+
 # PORT BUFFERS
 # Every switching port gets its own buffer next to the pin, as sign-off's electrical check
 # asks. Clock ports and inputs held by case analysis are left out by the command. Timing
@@ -185,6 +230,45 @@ buffer_ports -buffer_cell $port_buffer_cell
 set port_buffers [get_cells -quiet {input* output*}]
 set_dont_touch $port_buffers
 puts "port buffers: [expr {[llength $port_buffers] - $before}] inserted and kept"
+
+# Each buffer of a port with a partition pin goes into the spine beside that pin, and
+# its nets are kept, so that both run straight across the partitions on M7.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set partition_pin ""
+  set buffer_nets {}
+  foreach term [$inst getITerms] {
+    if {!([$term isInputSignal] || [$term isOutputSignal]) || [$term getNet] eq "NULL"} {
+      continue
+    }
+    lappend buffer_nets [$term getNet]
+    foreach other [[$term getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $partition_master} {
+        set partition_pin $other
+      }
+    }
+  }
+  if {$partition_pin eq ""} {
+    continue
+  }
+  set pin [$partition_pin getBBox]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  if {[[$partition_pin getInst] getOrient] eq "R0"} {
+    set y $spine_low
+  } else {
+    set y [expr {$spine_high - $height}]
+  }
+  $inst setLocation $x $y
+  foreach net $buffer_nets {
+    $net setDoNotTouch 1
+  }
+  incr pin_buffers
+}
+puts "port buffers: $pin_buffers moved beside their partition pins"
 
 # REPAIR DESIGN
 estimate_parasitics -placement
