@@ -108,8 +108,19 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 21% of die, 352%, 10,135 edges short
      - not reached
      - 1272.54 x 332.24 um
+   * - Top, chain port buffers beside partition pins (2026-12-24-top-demand)
+     - ibc_top
+     - clock tree
+     - +0.3 ps
+     - 0
+     - +21.5 ps
+     - 20% of die, 180%, 270 edges short
+     - not reached
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-23-bench (testbench and workload figures),
+Other records: 2026-12-24-top-demand (the top's wire demand, the route that
+passed its overflow, and the partition's drop and mutant experiments),
+2026-12-23-bench (testbench and workload figures),
 2026-12-23-mutant-baseline (the RTL as the mutant check reads it),
 2026-12-23-coverage.
 
