@@ -160,9 +160,12 @@ not say and the RTL already did; their test is named.
      - The reserved bands cannot carry the buses: a 51.75 um band holds 808
        M6 tracks before straps, the plan claimed about 1,300, and the buses
        over one row at the worst x need about 960.
-     - None yet. The plan now gives the band's real capacity; the top does
-       not route (runs record of the top's routing).
-     - Top global route, ``runs/2026-12-24-top-routing.rst``: open
+     - None yet. The plan now gives the band's real capacity. The chains'
+       port buffers no longer cross the spine, which left 270 gcell edges
+       short, but routes that pass them detour the broadcast buses by up to
+       1 ns.
+     - Top global route, ``runs/2026-12-24-top-routing.rst`` and
+       ``runs/2026-12-24-top-demand.rst``: open
    * - C2
      - low
      - The floorplan text gave the planned outlines (260 x 130 um,
