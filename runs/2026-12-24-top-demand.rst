@@ -103,9 +103,13 @@ keeps stopping at the overflow.
   incremental route after the repair then reported an overflow of 4,642,795
   and was stopped 17 minutes into the stage.
 
-The routes that the global router finds for the broadcast buses are detours
-that cost up to 1 ns, so the next step is still fewer or shorter buses along
-the spine, not a longer repair.
+The clock suffers as much as the buses. On the database after the clock tree,
+with global routes of 200 congestion rounds (339 edges short), the clock
+reaches the leaf buffer of ``half_fill_valid[1][0]`` at 1,505 ps, against
+715 ps with the placement's estimate; the router had dropped the tree's
+non-default rules to save room. The next steps are fewer or shorter buses
+along the spine and a clock tree whose trunk is routed first, on M6 and M7,
+not a longer repair.
 
 Partition experiments of the day
 --------------------------------
