@@ -107,7 +107,9 @@ The clock suffers as much as the buses. On the database after the clock tree,
 with global routes of 200 congestion rounds (339 edges short), the clock
 reaches the leaf buffer of ``half_fill_valid[1][0]`` at 1,505 ps, against
 715 ps with the placement's estimate; the router had dropped the tree's
-non-default rules to save room. The next steps are fewer or shorter buses
+non-default rules to save room. With the clock held to M5 to M7 the same leaf
+came at 1,173 ps, setup read -931 ps and hold -220 ps (-1,063 and -466 ps
+before), with 503 edges short. The next steps are fewer or shorter buses
 along the spine and a clock tree whose trunk is routed first, on M6 and M7,
 not a longer repair.
 
