@@ -292,9 +292,19 @@ def case_pic_change():
     return case
 
 
+def case_tile_rows():
+    case = Case("tile_rows", m.Config(6, 336, 1), slots=1)
+    picture = case.add_picture(1313)
+    desc = case.add_ctu(picture, 2, 5, lam=4, tile=(0, 5, 1, 5), slice_start=(0, 1))
+
+    # exact copy at an odd coarse column in CTU row 4
+    plant_quadrant(case, picture, desc, 0, 72, 256)
+    return case
+
+
 CASES = [case_workload, case_first_ctu, case_tile_slice, case_pic_edge, case_last_row, case_short_row,
          case_glyph, case_self_pattern, case_late_done, case_axi_fast, case_axi_slow,
-         case_window_current, case_pic_change]
+         case_window_current, case_pic_change, case_tile_rows]
 
 
 # CTU-DONE MESSAGES
@@ -483,6 +493,10 @@ def directed_checks(case, results):
                 r0 = 64 * desc.ctu_y + cy + vy
                 if c0 + size > 64 * desc.ctu_x and c0 < 64 * desc.ctu_x + 64 and r0 + size > 64 * desc.ctu_y:
                     failures.append(f"CU {index} points into the current CTU")
+    if case.name == "tile_rows":
+        hits = [index for index, ranked in results[0][2].items() if ranked and ranked[0][1:] == (-64, -56)]
+        if sorted(hits) != [4, 5] + list(range(20, 28)):
+            failures.append(f"tile row copy hits {sorted(hits)}")
     if failures:
         raise RuntimeError(f"{case.name}: " + ", ".join(failures))
 

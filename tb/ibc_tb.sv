@@ -804,6 +804,7 @@ module ibc_tb;
         limit_ns = 400000.0;
         run_settings(0, 40, 0, 0, 1'b1);
         run_case("tile_slice");
+        run_case("tile_rows");
       end
       "glyph": begin
         limit_ns = 400000.0;
