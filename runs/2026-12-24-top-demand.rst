@@ -132,5 +132,9 @@ Partition experiments of the day
   part_refine never asks for, and two_cols stuck at 1 names the same tile in
   both queries when the window has one tile column. The other two (the row
   compare in part_check and a coarse list key bit) each need a one-CTU case
-  that places a match where only the correct design keeps it. Those cases
-  were not written.
+  that places a match where only the correct design keeps it. The first is
+  written (``tile_rows``, a 384 x 336 picture with an exact copy of the
+  current quadrant at an odd coarse column in the fifth CTU row): with
+  mutant 4 on, the ``tiles`` run fails with 40 of 80 words wrong, and it
+  passes on the plain design, adding about 1 s. The mutant check itself has
+  not run again.
