@@ -302,9 +302,30 @@ def case_tile_rows():
     return case
 
 
+def case_coarse_rank():
+    case = Case("coarse_rank", m.Config(4, 192, 1))
+    picture = case.add_picture(1414)
+    desc = case.add_ctu(picture, 2, 2, lam=2, mvp=(0, 0))
+
+    # upper-right current quadrant and decimated row 12 from one column
+    pattern_seed = 0x27
+    for column in range(20, 24):
+        case.rule(picture, m.PLANE_DEC, pattern_seed, column, 16, 1, 4, 38, 0)
+    for column in range(8, 28):
+        case.rule(picture, m.PLANE_DEC, pattern_seed, column, 12, 1, 4, 38, 0)
+
+    # The column (9, 253, 137, 73) is repeated, so the quadrant has 17 exact coarse positions
+    # (py 12, px 4 to 20) and its list keeps the first 16. Px 10 is inserted as the seventh entry
+    # in the same cycle as px 9 and holds the only recon copy, so a wrong stored key for it loses
+    # the copy.
+    case.rule(picture, m.PLANE_RECON, case.pictures[picture].cur_seed, 112, 96, 32, 32,
+              64 * desc.ctu_x + 32, 64 * desc.ctu_y)
+    return case
+
+
 CASES = [case_workload, case_first_ctu, case_tile_slice, case_pic_edge, case_last_row, case_short_row,
          case_glyph, case_self_pattern, case_late_done, case_axi_fast, case_axi_slow,
-         case_window_current, case_pic_change, case_tile_rows]
+         case_window_current, case_pic_change, case_tile_rows, case_coarse_rank]
 
 
 # CTU-DONE MESSAGES

@@ -811,6 +811,7 @@ module ibc_tb;
         run_settings(10, 20, 30, 30, 1'b1);
         run_case("glyph");
         run_case("window_current");
+        run_case("coarse_rank");
       end
       "late_done": begin
         limit_ns = 400000.0;
