@@ -20,6 +20,8 @@ synth_run = SYNTH_TOP=$(2) SYNTH_OUT=build/$(1) SYNTH_FILES="$(3)" SYNTH_SDC=$(4
 synth_summary = grep -E '^Note: \[FLOW-040\]' build/$(1)/synth.log || true
 
 # LAYOUT
+# Steps that use the layout tool's own commands live in hooks, which the flow sources.
+export PNR_HOOKS := $(CURDIR)/tools/hooks
 # pnr_run LEVEL, SCRIPT, LOG: one session of the layout tool on one script of the flow.
 pnr_run = LEVEL=$(1) $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(3) $(2) > /dev/null \
   || { tail -30 $(3); exit 1; }
