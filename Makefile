@@ -73,7 +73,7 @@ PART_VIEW_STAGE ?= route
 step_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 step_scripts = $(foreach step,$(2),$(call step_script,$(1),$(step)))
 layout_inputs = $(call step_scripts,$(1),$(2)) flow/common.tcl flow/platform.tcl flow/$(1)/settings.tcl \
-  $(wildcard flow/scan_stitch.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
+  $(wildcard flow/scan_stitch.tcl flow/row_end_keepout.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
 layout_command = mkdir -p build/$(1)/logs && export SDC_FILE=constraints/$(1)_func.sdc && \
   $(foreach step,$(2),$(call pnr_run,$(1),$(call step_script,$(1),$(step)),build/$(1)/logs/$(step).log) &&) true
 
@@ -91,7 +91,7 @@ TOP_STAMP = build/ibc_top/$(1).sha256
 $(eval $(call layout_stage,floorplan,ibc_part,part,$(floorplan_steps),synth-part,$(call PART_STAMP,synth)))
 $(eval $(call layout_stage,place,ibc_part,part,$(place_steps),floorplan-part,$(call PART_STAMP,floorplan)))
 $(eval $(call layout_stage,cts,ibc_part,part,$(cts_steps),place-part,$(call PART_STAMP,place)))
-$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts) flow/route_results.tcl))
+$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts) flow/route_results.tcl tools/hooks/routed_timing.tcl))
 
 # The top is built from the partition's abstract and timing views, written from the routed
 # partition; PART_VIEW_STAGE=place writes them from its placed database, so that the top
@@ -109,9 +109,9 @@ views-part: $(PART_VIEW_STAGE)-part
 	$(call stage,$(call PART_STAMP,views),$(call layout_inputs,ibc_part,$(views_steps)) $(call PART_STAMP,$(PART_VIEW_STAGE)),LAYOUT_views_part_COMMAND)
 
 $(eval $(call layout_stage,floorplan,ibc_top,top,$(floorplan_steps),synth-top views-part,$(call TOP_STAMP,synth) $(call PART_STAMP,views)))
-$(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan)))
-$(eval $(call layout_stage,cts,ibc_top,top,$(cts_steps),place-top,$(call TOP_STAMP,place)))
-$(eval $(call layout_stage,route,ibc_top,top,$(route_steps),cts-top,$(call TOP_STAMP,cts) flow/route_results.tcl))
+$(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan) tools/hooks/repair_price.tcl))
+$(eval $(call layout_stage,cts,ibc_top,top,$(cts_steps),place-top,$(call TOP_STAMP,place) tools/hooks/repair_price.tcl))
+$(eval $(call layout_stage,route,ibc_top,top,$(route_steps),cts-top,$(call TOP_STAMP,cts) flow/route_results.tcl tools/hooks/repair_price.tcl tools/hooks/routed_timing.tcl))
 
 # WIRE DEMAND
 # Horizontal wire demand of the top after its clock tree, by the unit or partition pin

@@ -85,6 +85,17 @@ if {$split > 0} {
 }
 puts "shared SRAM inputs buffered: $split"
 
+# ROW ENDS FED FROM ONE SIDE
+if {$row_end_keepout} {
+  source $flow_dir/row_end_keepout.tcl
+  row_end_keepout
+  detailed_placement
+  set left [row_end_keepout_left]
+  if {$left > 0} {
+    error "row end keep-out: $left cells still inside after legalization"
+  }
+}
+
 # PORT BUDGETS BEHIND THE TREE
 # The port delays count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1

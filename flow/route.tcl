@@ -28,6 +28,14 @@ check_antennas
 
 # FILL AND DETAILED ROUTE
 # Decaps go in before the detailed route, since placed after it they can break spacing to wires.
+# The row end keep-outs have served the placement; the fill may stand in them.
+if {$row_end_keepout} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 filler_placement $filler_cells
 global_connect
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration

@@ -2,6 +2,13 @@ set level $::env(LEVEL)
 source [file dirname [info script]]/common.tcl
 open_stage routed 1 $timing_corners
 
+# TIMING ON EXTRACTED WIRES
+# A few lane adder ends can come out of routing some picoseconds late. The repair on
+# extracted parasitics is the layout tool's own command, so it stands in a hook.
+if {$routed_timing_repair} {
+  source $::env(PNR_HOOKS)/routed_timing.tcl
+}
+
 # ROUTER VIOLATIONS
 # The detailed router can stop with a few markers left where one cell's pin access knots
 # (an M2 end-of-line keep-out against a neighbour, as seen on this kit). Each cell that a
@@ -44,7 +51,9 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "route ECO: [dict size $marked_nets] nets named by router markers"
 
-if {[dict size $marked_nets] > 0} {
+if {[dict size $marked_nets] > $route_eco_net_limit} {
+  puts "route ECO: more than $route_eco_net_limit nets named, so the markers are left to the report"
+} elseif {[dict size $marked_nets] > 0} {
   global_route -start_incremental
   if {[dict size $marked_insts] > 0} {
     remove_fillers

@@ -375,6 +375,14 @@ while {[llength $level_sinks] > $scan_enable_fanout} {
   }
   set level_sinks $next_sinks
   incr tree_level
+
+  # Above the first level the buffers of consecutive chains can lie far apart, so at the
+  # top, where the flops spread along a 1.3 mm spine, they are grouped by position.
+  if {$scan_enable_group_by_x} {
+    set level_sinks [lmap entry [lsort -real -index 0 [lmap sink $level_sinks {
+      list [lindex [inst_centre [$sink getInst]] 0] $sink
+    }]] {lindex $entry 1}]
+  }
 }
 puts "scan enable: $tree_level buffer levels, [llength $level_sinks] loads on the port"
 global_connect

@@ -46,6 +46,7 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set supply_pin_layer M6
 set macro_grid_halo 1.0
+set row_end_keepout 1              ;# no cell between a row end and its first strap pair (flow/row_end_keepout.tcl)
 
 # PLACEMENT
 set place_density 0.6
@@ -61,6 +62,7 @@ set scan_port_ranges {}            ;# clock {first last}; other clocks share the
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_group_by_x 0
 set synchronizer_first_stage {*sync*.meta*}   ;# first flop of ibc_sync2
 
 # TIMING CORNERS
@@ -88,3 +90,9 @@ set repair_slew_margin 20          ;# percent of each limit kept in hand by the 
 set repair_cap_margin 10
 set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
 set route_end_iteration 64
+
+# REPAIR ON EXTRACTED WIRES
+set route_eco_net_limit 200       ;# nets that the marker ECO takes up at most
+set routed_timing_repair 1
+set routed_setup_margin 5          ;# ps
+set routed_area_per_period 20      ;# area that the repair may spend for 1% of the period

@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 source [file dirname [info script]]/../common.tcl
 open_stage placed 0 $timing_corners
-set_opt_config -area_per_period $area_per_period
+source $::env(PNR_HOOKS)/repair_price.tcl
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer

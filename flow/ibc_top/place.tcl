@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 source [file dirname [info script]]/../common.tcl
 open_stage scan
-set_opt_config -area_per_period $area_per_period
+source $::env(PNR_HOOKS)/repair_price.tcl
 
 # SYNCHRONIZER PAIRS
 # The net from each synchronizer's first stage to its second is kept free of buffers, so

@@ -1,28 +1,22 @@
 set level $::env(LEVEL)
 source [file dirname [info script]]/../common.tcl
 open_stage cts 1 $timing_corners
-set_opt_config -area_per_period $area_per_period
+source $::env(PNR_HOOKS)/repair_price.tcl
 
 # GLOBAL ROUTE
+# The spine's buses ask for more horizontal tracks than the spine and the reserved bands
+# offer, so the global route may end with overflow and the detailed router runs a bounded
+# number of iterations. Its violations are reported, and listed until the buses are cut.
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/congestion.rpt
+global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Hold repair puts its smallest delay cells in front of pairs of SRAM inputs, whose slew
-# and load then break the cells' limits, so the limits are repaired last.
-repair_design
-detailed_placement
-global_route -end_incremental
+# No repair on these routes. On overflowing routes setup and hold repair added some
+# thousands of buffers, and the incremental route after them multiplied the overflow.
 
 # ANTENNAS
 check_antennas

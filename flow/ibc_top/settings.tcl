@@ -30,7 +30,7 @@ set rail_layers {M1 M2}
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}   ;# a pair in 5.4 um leaves the spine's M6 to its buses
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set strap_m8 {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
 set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 offset 12.0}
@@ -57,6 +57,7 @@ set scan_port_ranges {core_clk {0 35} reg_clk {36 37}}   ;# SCAN_TOP_CORE and SC
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_group_by_x 1
 set synchronizer_first_stage {*sync*.meta*}   ;# first flop of ibc_sync2
 
 # CLOCK TREE
@@ -78,4 +79,6 @@ set min_clock_layer M4
 # own M6 straps are already obstructions in their abstract.
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
-set route_end_iteration 64
+set route_end_iteration 12           ;# the spine overflows: iterations past this gained nothing
+set route_eco_net_limit 200       ;# nets that the marker ECO takes up at most
+set routed_timing_repair 0          ;# not on a route with thousands of violations
