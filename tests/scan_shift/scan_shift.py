@@ -164,29 +164,39 @@ def main():
 
     # BUILD AND RUN
     sources = [str(path) for path in models] + macros + [str(options.netlist)] + [str(path) for path in options.block]
-    # Each block is built once and shared by its copies, rather than inlined into every one.
+    verilate = ["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--x-assign", "unique", "-j", str(options.threads),
+                "--build-jobs", "1", "--top-module", "scan_shift_tb", "-Mdir", str(out / "obj"), "-o", "shift"]
+    makefile = ["-f", "Vscan_shift_tb.mk"]
+    # Each block is verilated and compiled once, as a library that all its copies share.
     if options.block:
         control = out / "blocks.vlt"
         names = [re.search(r"\bmodule\s+(\w+)", block.read_text()).group(1) for block in options.block]
-        control.write_text("`verilator_config\n" + "".join(f'no_inline -module "{name}"\n' for name in names))
-        sources.insert(0, str(control))
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-             "--x-initial", "unique", "--x-assign", "unique", "-j", str(options.threads), "--top-module", "scan_shift_tb",
-             "-Mdir", str(out / "obj"), "-o", "shift",
-             # One short run: an unoptimized model builds several times faster.
-             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + sources + [str(out / "scan_shift_tb.sv")]
+        control.write_text("`verilator_config\n" + "".join(f'hier_block -module "{name}"\n' for name in names))
+        verilate += ["--hierarchical", str(control)]
+        makefile = ["-f", "Vscan_shift_tb_hier.mk", "hier_build"]
+    verilate += sources + [str(out / "scan_shift_tb.sv")]
+
+    # Verilation runs as its own step with one make job, and only the compile is parallel. The generated
+    # hierarchical makefile gives a block's two outputs one recipe, so a parallel make verilates every
+    # block twice at once, into the same files.
+    compile = ["make", "-C", str(out / "obj"), "-j", str(options.threads)] + makefile
+    # One short run: an unoptimized model builds several times faster.
+    compile += ["OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+    deadline = time.time() + options.build_minutes * 60
     with open(out / "build.log", "w") as log:
-        process = subprocess.Popen(build, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=options.build_minutes * 60)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGTERM)
-            process.wait()
-            print(f"scan_shift: FAIL, the model did not build within {options.build_minutes} minutes")
-            return 1
-        if status != 0:
-            print(f"scan_shift: FAIL, the model did not build, see {out / 'build.log'}")
-            return 1
+        for command in (verilate, compile):
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+            try:
+                status = process.wait(timeout=max(deadline - time.time(), 1))
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGTERM)
+                process.wait()
+                print(f"scan_shift: FAIL, the model did not build within {options.build_minutes} minutes")
+                return 1
+            if status != 0:
+                print(f"scan_shift: FAIL, the model did not build, see {out / 'build.log'}")
+                return 1
     built = time.time()
     with open(out / "run.log", "w") as log:
         command = [str((out / "obj" / "shift").resolve()), "+verilator+rand+reset+2", f"+verilator+seed+{options.seed}"]
