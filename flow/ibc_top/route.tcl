@@ -32,4 +32,25 @@ check_antennas
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage routed
 
-source $flow_dir/route_results.tcl
+# PARASITICS
+# The extraction keeps its result despite the router's shorts and opens, so the top's
+# parasitics are an estimate until its route is clean.
+source $::env(PNR_HOOKS)/extract_with_faults.tcl
+write_spef $build_dir/$level.spef
+foreach spef_corner $timing_corners {
+  file copy -force $build_dir/$level.spef $build_dir/${level}_$spef_corner.spef
+  if {[llength $timing_corners] > 1} {
+    read_spef -corner $spef_corner $build_dir/${level}_$spef_corner.spef
+  } else {
+    read_spef $build_dir/${level}_$spef_corner.spef
+  }
+}
+
+# REPORTS
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/route_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $build_dir/route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route_limits.rpt
