@@ -135,196 +135,318 @@ reason = "the shadow changes only with the request toggle and the core takes it 
 
 # POWER
 # Bumps at 50 um per rail on the M9 straps, VDD and VSS interleaved on the diagonal. Each
-# bump feeds the strap under its 16 um pad at three points.
+# bump feeds the strap under its 16 um pad at three points. Generated from the routed DEF
+# by flow/bump_sources.py.
 [power]
 sources.VDD = [
-  ["M9", 40.0, 34.0], ["M9", 40.0, 40.0], ["M9", 40.0, 46.0],
-  ["M9", 90.0, 34.0], ["M9", 90.0, 40.0], ["M9", 90.0, 46.0],
-  ["M9", 140.0, 34.0], ["M9", 140.0, 40.0], ["M9", 140.0, 46.0],
-  ["M9", 190.0, 34.0], ["M9", 190.0, 40.0], ["M9", 190.0, 46.0],
-  ["M9", 240.0, 34.0], ["M9", 240.0, 40.0], ["M9", 240.0, 46.0],
-  ["M9", 290.0, 34.0], ["M9", 290.0, 40.0], ["M9", 290.0, 46.0],
-  ["M9", 340.0, 34.0], ["M9", 340.0, 40.0], ["M9", 340.0, 46.0],
-  ["M9", 390.0, 34.0], ["M9", 390.0, 40.0], ["M9", 390.0, 46.0],
-  ["M9", 440.0, 34.0], ["M9", 440.0, 40.0], ["M9", 440.0, 46.0],
-  ["M9", 490.0, 34.0], ["M9", 490.0, 40.0], ["M9", 490.0, 46.0],
-  ["M9", 540.0, 34.0], ["M9", 540.0, 40.0], ["M9", 540.0, 46.0],
-  ["M9", 590.0, 34.0], ["M9", 590.0, 40.0], ["M9", 590.0, 46.0],
-  ["M9", 640.0, 34.0], ["M9", 640.0, 40.0], ["M9", 640.0, 46.0],
-  ["M9", 690.0, 34.0], ["M9", 690.0, 40.0], ["M9", 690.0, 46.0],
-  ["M9", 740.0, 34.0], ["M9", 740.0, 40.0], ["M9", 740.0, 46.0],
-  ["M9", 790.0, 34.0], ["M9", 790.0, 40.0], ["M9", 790.0, 46.0],
-  ["M9", 840.0, 34.0], ["M9", 840.0, 40.0], ["M9", 840.0, 46.0],
-  ["M9", 890.0, 34.0], ["M9", 890.0, 40.0], ["M9", 890.0, 46.0],
-  ["M9", 940.0, 34.0], ["M9", 940.0, 40.0], ["M9", 940.0, 46.0],
-  ["M9", 990.0, 34.0], ["M9", 990.0, 40.0], ["M9", 990.0, 46.0],
-  ["M9", 1040.0, 34.0], ["M9", 1040.0, 40.0], ["M9", 1040.0, 46.0],
-  ["M9", 40.0, 84.0], ["M9", 40.0, 90.0], ["M9", 40.0, 96.0],
-  ["M9", 90.0, 84.0], ["M9", 90.0, 90.0], ["M9", 90.0, 96.0],
-  ["M9", 140.0, 84.0], ["M9", 140.0, 90.0], ["M9", 140.0, 96.0],
-  ["M9", 190.0, 84.0], ["M9", 190.0, 90.0], ["M9", 190.0, 96.0],
-  ["M9", 240.0, 84.0], ["M9", 240.0, 90.0], ["M9", 240.0, 96.0],
-  ["M9", 290.0, 84.0], ["M9", 290.0, 90.0], ["M9", 290.0, 96.0],
-  ["M9", 340.0, 84.0], ["M9", 340.0, 90.0], ["M9", 340.0, 96.0],
-  ["M9", 390.0, 84.0], ["M9", 390.0, 90.0], ["M9", 390.0, 96.0],
-  ["M9", 440.0, 84.0], ["M9", 440.0, 90.0], ["M9", 440.0, 96.0],
-  ["M9", 490.0, 84.0], ["M9", 490.0, 90.0], ["M9", 490.0, 96.0],
-  ["M9", 540.0, 84.0], ["M9", 540.0, 90.0], ["M9", 540.0, 96.0],
-  ["M9", 590.0, 84.0], ["M9", 590.0, 90.0], ["M9", 590.0, 96.0],
-  ["M9", 640.0, 84.0], ["M9", 640.0, 90.0], ["M9", 640.0, 96.0],
-  ["M9", 690.0, 84.0], ["M9", 690.0, 90.0], ["M9", 690.0, 96.0],
-  ["M9", 740.0, 84.0], ["M9", 740.0, 90.0], ["M9", 740.0, 96.0],
-  ["M9", 790.0, 84.0], ["M9", 790.0, 90.0], ["M9", 790.0, 96.0],
-  ["M9", 840.0, 84.0], ["M9", 840.0, 90.0], ["M9", 840.0, 96.0],
-  ["M9", 890.0, 84.0], ["M9", 890.0, 90.0], ["M9", 890.0, 96.0],
-  ["M9", 940.0, 84.0], ["M9", 940.0, 90.0], ["M9", 940.0, 96.0],
-  ["M9", 990.0, 84.0], ["M9", 990.0, 90.0], ["M9", 990.0, 96.0],
-  ["M9", 1040.0, 84.0], ["M9", 1040.0, 90.0], ["M9", 1040.0, 96.0],
-  ["M9", 40.0, 134.0], ["M9", 40.0, 140.0], ["M9", 40.0, 146.0],
-  ["M9", 90.0, 134.0], ["M9", 90.0, 140.0], ["M9", 90.0, 146.0],
-  ["M9", 140.0, 134.0], ["M9", 140.0, 140.0], ["M9", 140.0, 146.0],
-  ["M9", 190.0, 134.0], ["M9", 190.0, 140.0], ["M9", 190.0, 146.0],
-  ["M9", 240.0, 134.0], ["M9", 240.0, 140.0], ["M9", 240.0, 146.0],
-  ["M9", 290.0, 134.0], ["M9", 290.0, 140.0], ["M9", 290.0, 146.0],
-  ["M9", 340.0, 134.0], ["M9", 340.0, 140.0], ["M9", 340.0, 146.0],
-  ["M9", 390.0, 134.0], ["M9", 390.0, 140.0], ["M9", 390.0, 146.0],
-  ["M9", 440.0, 134.0], ["M9", 440.0, 140.0], ["M9", 440.0, 146.0],
-  ["M9", 490.0, 134.0], ["M9", 490.0, 140.0], ["M9", 490.0, 146.0],
-  ["M9", 540.0, 134.0], ["M9", 540.0, 140.0], ["M9", 540.0, 146.0],
-  ["M9", 590.0, 134.0], ["M9", 590.0, 140.0], ["M9", 590.0, 146.0],
-  ["M9", 640.0, 134.0], ["M9", 640.0, 140.0], ["M9", 640.0, 146.0],
-  ["M9", 690.0, 134.0], ["M9", 690.0, 140.0], ["M9", 690.0, 146.0],
-  ["M9", 740.0, 134.0], ["M9", 740.0, 140.0], ["M9", 740.0, 146.0],
-  ["M9", 790.0, 134.0], ["M9", 790.0, 140.0], ["M9", 790.0, 146.0],
-  ["M9", 840.0, 134.0], ["M9", 840.0, 140.0], ["M9", 840.0, 146.0],
-  ["M9", 890.0, 134.0], ["M9", 890.0, 140.0], ["M9", 890.0, 146.0],
-  ["M9", 940.0, 134.0], ["M9", 940.0, 140.0], ["M9", 940.0, 146.0],
-  ["M9", 990.0, 134.0], ["M9", 990.0, 140.0], ["M9", 990.0, 146.0],
-  ["M9", 1040.0, 134.0], ["M9", 1040.0, 140.0], ["M9", 1040.0, 146.0],
-  ["M9", 40.0, 184.0], ["M9", 40.0, 190.0], ["M9", 40.0, 196.0],
-  ["M9", 90.0, 184.0], ["M9", 90.0, 190.0], ["M9", 90.0, 196.0],
-  ["M9", 140.0, 184.0], ["M9", 140.0, 190.0], ["M9", 140.0, 196.0],
-  ["M9", 190.0, 184.0], ["M9", 190.0, 190.0], ["M9", 190.0, 196.0],
-  ["M9", 240.0, 184.0], ["M9", 240.0, 190.0], ["M9", 240.0, 196.0],
-  ["M9", 290.0, 184.0], ["M9", 290.0, 190.0], ["M9", 290.0, 196.0],
-  ["M9", 340.0, 184.0], ["M9", 340.0, 190.0], ["M9", 340.0, 196.0],
-  ["M9", 390.0, 184.0], ["M9", 390.0, 190.0], ["M9", 390.0, 196.0],
-  ["M9", 440.0, 184.0], ["M9", 440.0, 190.0], ["M9", 440.0, 196.0],
-  ["M9", 490.0, 184.0], ["M9", 490.0, 190.0], ["M9", 490.0, 196.0],
-  ["M9", 540.0, 184.0], ["M9", 540.0, 190.0], ["M9", 540.0, 196.0],
-  ["M9", 590.0, 184.0], ["M9", 590.0, 190.0], ["M9", 590.0, 196.0],
-  ["M9", 640.0, 184.0], ["M9", 640.0, 190.0], ["M9", 640.0, 196.0],
-  ["M9", 690.0, 184.0], ["M9", 690.0, 190.0], ["M9", 690.0, 196.0],
-  ["M9", 740.0, 184.0], ["M9", 740.0, 190.0], ["M9", 740.0, 196.0],
-  ["M9", 790.0, 184.0], ["M9", 790.0, 190.0], ["M9", 790.0, 196.0],
-  ["M9", 840.0, 184.0], ["M9", 840.0, 190.0], ["M9", 840.0, 196.0],
-  ["M9", 890.0, 184.0], ["M9", 890.0, 190.0], ["M9", 890.0, 196.0],
-  ["M9", 940.0, 184.0], ["M9", 940.0, 190.0], ["M9", 940.0, 196.0],
-  ["M9", 990.0, 184.0], ["M9", 990.0, 190.0], ["M9", 990.0, 196.0],
-  ["M9", 1040.0, 184.0], ["M9", 1040.0, 190.0], ["M9", 1040.0, 196.0],
-  ["M9", 40.0, 234.0], ["M9", 40.0, 240.0], ["M9", 40.0, 246.0],
-  ["M9", 90.0, 234.0], ["M9", 90.0, 240.0], ["M9", 90.0, 246.0],
-  ["M9", 140.0, 234.0], ["M9", 140.0, 240.0], ["M9", 140.0, 246.0],
-  ["M9", 190.0, 234.0], ["M9", 190.0, 240.0], ["M9", 190.0, 246.0],
-  ["M9", 240.0, 234.0], ["M9", 240.0, 240.0], ["M9", 240.0, 246.0],
-  ["M9", 290.0, 234.0], ["M9", 290.0, 240.0], ["M9", 290.0, 246.0],
-  ["M9", 340.0, 234.0], ["M9", 340.0, 240.0], ["M9", 340.0, 246.0],
-  ["M9", 390.0, 234.0], ["M9", 390.0, 240.0], ["M9", 390.0, 246.0],
-  ["M9", 440.0, 234.0], ["M9", 440.0, 240.0], ["M9", 440.0, 246.0],
-  ["M9", 490.0, 234.0], ["M9", 490.0, 240.0], ["M9", 490.0, 246.0],
-  ["M9", 540.0, 234.0], ["M9", 540.0, 240.0], ["M9", 540.0, 246.0],
-  ["M9", 590.0, 234.0], ["M9", 590.0, 240.0], ["M9", 590.0, 246.0],
-  ["M9", 640.0, 234.0], ["M9", 640.0, 240.0], ["M9", 640.0, 246.0],
-  ["M9", 690.0, 234.0], ["M9", 690.0, 240.0], ["M9", 690.0, 246.0],
-  ["M9", 740.0, 234.0], ["M9", 740.0, 240.0], ["M9", 740.0, 246.0],
-  ["M9", 790.0, 234.0], ["M9", 790.0, 240.0], ["M9", 790.0, 246.0],
-  ["M9", 840.0, 234.0], ["M9", 840.0, 240.0], ["M9", 840.0, 246.0],
-  ["M9", 890.0, 234.0], ["M9", 890.0, 240.0], ["M9", 890.0, 246.0],
-  ["M9", 940.0, 234.0], ["M9", 940.0, 240.0], ["M9", 940.0, 246.0],
-  ["M9", 990.0, 234.0], ["M9", 990.0, 240.0], ["M9", 990.0, 246.0],
-  ["M9", 1040.0, 234.0], ["M9", 1040.0, 240.0], ["M9", 1040.0, 246.0],
+  ["M9", 42.184, 34.0], ["M9", 42.184, 40.0], ["M9", 42.184, 46.0],
+  ["M9", 92.184, 34.0], ["M9", 92.184, 40.0], ["M9", 92.184, 46.0],
+  ["M9", 142.184, 34.0], ["M9", 142.184, 40.0], ["M9", 142.184, 46.0],
+  ["M9", 192.184, 34.0], ["M9", 192.184, 40.0], ["M9", 192.184, 46.0],
+  ["M9", 242.184, 34.0], ["M9", 242.184, 40.0], ["M9", 242.184, 46.0],
+  ["M9", 292.184, 34.0], ["M9", 292.184, 40.0], ["M9", 292.184, 46.0],
+  ["M9", 342.184, 34.0], ["M9", 342.184, 40.0], ["M9", 342.184, 46.0],
+  ["M9", 392.184, 34.0], ["M9", 392.184, 40.0], ["M9", 392.184, 46.0],
+  ["M9", 442.184, 34.0], ["M9", 442.184, 40.0], ["M9", 442.184, 46.0],
+  ["M9", 492.184, 34.0], ["M9", 492.184, 40.0], ["M9", 492.184, 46.0],
+  ["M9", 542.184, 34.0], ["M9", 542.184, 40.0], ["M9", 542.184, 46.0],
+  ["M9", 592.184, 34.0], ["M9", 592.184, 40.0], ["M9", 592.184, 46.0],
+  ["M9", 642.184, 34.0], ["M9", 642.184, 40.0], ["M9", 642.184, 46.0],
+  ["M9", 692.184, 34.0], ["M9", 692.184, 40.0], ["M9", 692.184, 46.0],
+  ["M9", 742.184, 34.0], ["M9", 742.184, 40.0], ["M9", 742.184, 46.0],
+  ["M9", 792.184, 34.0], ["M9", 792.184, 40.0], ["M9", 792.184, 46.0],
+  ["M9", 842.184, 34.0], ["M9", 842.184, 40.0], ["M9", 842.184, 46.0],
+  ["M9", 892.184, 34.0], ["M9", 892.184, 40.0], ["M9", 892.184, 46.0],
+  ["M9", 942.184, 34.0], ["M9", 942.184, 40.0], ["M9", 942.184, 46.0],
+  ["M9", 992.184, 34.0], ["M9", 992.184, 40.0], ["M9", 992.184, 46.0],
+  ["M9", 1042.184, 34.0], ["M9", 1042.184, 40.0], ["M9", 1042.184, 46.0],
+  ["M9", 1092.184, 34.0], ["M9", 1092.184, 40.0], ["M9", 1092.184, 46.0],
+  ["M9", 1142.184, 34.0], ["M9", 1142.184, 40.0], ["M9", 1142.184, 46.0],
+  ["M9", 1192.184, 34.0], ["M9", 1192.184, 40.0], ["M9", 1192.184, 46.0],
+  ["M9", 1242.184, 34.0], ["M9", 1242.184, 40.0], ["M9", 1242.184, 46.0],
+  ["M9", 42.184, 84.0], ["M9", 42.184, 90.0], ["M9", 42.184, 96.0],
+  ["M9", 92.184, 84.0], ["M9", 92.184, 90.0], ["M9", 92.184, 96.0],
+  ["M9", 142.184, 84.0], ["M9", 142.184, 90.0], ["M9", 142.184, 96.0],
+  ["M9", 192.184, 84.0], ["M9", 192.184, 90.0], ["M9", 192.184, 96.0],
+  ["M9", 242.184, 84.0], ["M9", 242.184, 90.0], ["M9", 242.184, 96.0],
+  ["M9", 292.184, 84.0], ["M9", 292.184, 90.0], ["M9", 292.184, 96.0],
+  ["M9", 342.184, 84.0], ["M9", 342.184, 90.0], ["M9", 342.184, 96.0],
+  ["M9", 392.184, 84.0], ["M9", 392.184, 90.0], ["M9", 392.184, 96.0],
+  ["M9", 442.184, 84.0], ["M9", 442.184, 90.0], ["M9", 442.184, 96.0],
+  ["M9", 492.184, 84.0], ["M9", 492.184, 90.0], ["M9", 492.184, 96.0],
+  ["M9", 542.184, 84.0], ["M9", 542.184, 90.0], ["M9", 542.184, 96.0],
+  ["M9", 592.184, 84.0], ["M9", 592.184, 90.0], ["M9", 592.184, 96.0],
+  ["M9", 642.184, 84.0], ["M9", 642.184, 90.0], ["M9", 642.184, 96.0],
+  ["M9", 692.184, 84.0], ["M9", 692.184, 90.0], ["M9", 692.184, 96.0],
+  ["M9", 742.184, 84.0], ["M9", 742.184, 90.0], ["M9", 742.184, 96.0],
+  ["M9", 792.184, 84.0], ["M9", 792.184, 90.0], ["M9", 792.184, 96.0],
+  ["M9", 842.184, 84.0], ["M9", 842.184, 90.0], ["M9", 842.184, 96.0],
+  ["M9", 892.184, 84.0], ["M9", 892.184, 90.0], ["M9", 892.184, 96.0],
+  ["M9", 942.184, 84.0], ["M9", 942.184, 90.0], ["M9", 942.184, 96.0],
+  ["M9", 992.184, 84.0], ["M9", 992.184, 90.0], ["M9", 992.184, 96.0],
+  ["M9", 1042.184, 84.0], ["M9", 1042.184, 90.0], ["M9", 1042.184, 96.0],
+  ["M9", 1092.184, 84.0], ["M9", 1092.184, 90.0], ["M9", 1092.184, 96.0],
+  ["M9", 1142.184, 84.0], ["M9", 1142.184, 90.0], ["M9", 1142.184, 96.0],
+  ["M9", 1192.184, 84.0], ["M9", 1192.184, 90.0], ["M9", 1192.184, 96.0],
+  ["M9", 1242.184, 84.0], ["M9", 1242.184, 90.0], ["M9", 1242.184, 96.0],
+  ["M9", 42.184, 134.0], ["M9", 42.184, 140.0], ["M9", 42.184, 146.0],
+  ["M9", 92.184, 134.0], ["M9", 92.184, 140.0], ["M9", 92.184, 146.0],
+  ["M9", 142.184, 134.0], ["M9", 142.184, 140.0], ["M9", 142.184, 146.0],
+  ["M9", 192.184, 134.0], ["M9", 192.184, 140.0], ["M9", 192.184, 146.0],
+  ["M9", 242.184, 134.0], ["M9", 242.184, 140.0], ["M9", 242.184, 146.0],
+  ["M9", 292.184, 134.0], ["M9", 292.184, 140.0], ["M9", 292.184, 146.0],
+  ["M9", 342.184, 134.0], ["M9", 342.184, 140.0], ["M9", 342.184, 146.0],
+  ["M9", 392.184, 134.0], ["M9", 392.184, 140.0], ["M9", 392.184, 146.0],
+  ["M9", 442.184, 134.0], ["M9", 442.184, 140.0], ["M9", 442.184, 146.0],
+  ["M9", 492.184, 134.0], ["M9", 492.184, 140.0], ["M9", 492.184, 146.0],
+  ["M9", 542.184, 134.0], ["M9", 542.184, 140.0], ["M9", 542.184, 146.0],
+  ["M9", 592.184, 134.0], ["M9", 592.184, 140.0], ["M9", 592.184, 146.0],
+  ["M9", 642.184, 134.0], ["M9", 642.184, 140.0], ["M9", 642.184, 146.0],
+  ["M9", 692.184, 134.0], ["M9", 692.184, 140.0], ["M9", 692.184, 146.0],
+  ["M9", 742.184, 134.0], ["M9", 742.184, 140.0], ["M9", 742.184, 146.0],
+  ["M9", 792.184, 134.0], ["M9", 792.184, 140.0], ["M9", 792.184, 146.0],
+  ["M9", 842.184, 134.0], ["M9", 842.184, 140.0], ["M9", 842.184, 146.0],
+  ["M9", 892.184, 134.0], ["M9", 892.184, 140.0], ["M9", 892.184, 146.0],
+  ["M9", 942.184, 134.0], ["M9", 942.184, 140.0], ["M9", 942.184, 146.0],
+  ["M9", 992.184, 134.0], ["M9", 992.184, 140.0], ["M9", 992.184, 146.0],
+  ["M9", 1042.184, 134.0], ["M9", 1042.184, 140.0], ["M9", 1042.184, 146.0],
+  ["M9", 1092.184, 134.0], ["M9", 1092.184, 140.0], ["M9", 1092.184, 146.0],
+  ["M9", 1142.184, 134.0], ["M9", 1142.184, 140.0], ["M9", 1142.184, 146.0],
+  ["M9", 1192.184, 134.0], ["M9", 1192.184, 140.0], ["M9", 1192.184, 146.0],
+  ["M9", 1242.184, 134.0], ["M9", 1242.184, 140.0], ["M9", 1242.184, 146.0],
+  ["M9", 42.184, 184.0], ["M9", 42.184, 190.0], ["M9", 42.184, 196.0],
+  ["M9", 92.184, 184.0], ["M9", 92.184, 190.0], ["M9", 92.184, 196.0],
+  ["M9", 142.184, 184.0], ["M9", 142.184, 190.0], ["M9", 142.184, 196.0],
+  ["M9", 192.184, 184.0], ["M9", 192.184, 190.0], ["M9", 192.184, 196.0],
+  ["M9", 242.184, 184.0], ["M9", 242.184, 190.0], ["M9", 242.184, 196.0],
+  ["M9", 292.184, 184.0], ["M9", 292.184, 190.0], ["M9", 292.184, 196.0],
+  ["M9", 342.184, 184.0], ["M9", 342.184, 190.0], ["M9", 342.184, 196.0],
+  ["M9", 392.184, 184.0], ["M9", 392.184, 190.0], ["M9", 392.184, 196.0],
+  ["M9", 442.184, 184.0], ["M9", 442.184, 190.0], ["M9", 442.184, 196.0],
+  ["M9", 492.184, 184.0], ["M9", 492.184, 190.0], ["M9", 492.184, 196.0],
+  ["M9", 542.184, 184.0], ["M9", 542.184, 190.0], ["M9", 542.184, 196.0],
+  ["M9", 592.184, 184.0], ["M9", 592.184, 190.0], ["M9", 592.184, 196.0],
+  ["M9", 642.184, 184.0], ["M9", 642.184, 190.0], ["M9", 642.184, 196.0],
+  ["M9", 692.184, 184.0], ["M9", 692.184, 190.0], ["M9", 692.184, 196.0],
+  ["M9", 742.184, 184.0], ["M9", 742.184, 190.0], ["M9", 742.184, 196.0],
+  ["M9", 792.184, 184.0], ["M9", 792.184, 190.0], ["M9", 792.184, 196.0],
+  ["M9", 842.184, 184.0], ["M9", 842.184, 190.0], ["M9", 842.184, 196.0],
+  ["M9", 892.184, 184.0], ["M9", 892.184, 190.0], ["M9", 892.184, 196.0],
+  ["M9", 942.184, 184.0], ["M9", 942.184, 190.0], ["M9", 942.184, 196.0],
+  ["M9", 992.184, 184.0], ["M9", 992.184, 190.0], ["M9", 992.184, 196.0],
+  ["M9", 1042.184, 184.0], ["M9", 1042.184, 190.0], ["M9", 1042.184, 196.0],
+  ["M9", 1092.184, 184.0], ["M9", 1092.184, 190.0], ["M9", 1092.184, 196.0],
+  ["M9", 1142.184, 184.0], ["M9", 1142.184, 190.0], ["M9", 1142.184, 196.0],
+  ["M9", 1192.184, 184.0], ["M9", 1192.184, 190.0], ["M9", 1192.184, 196.0],
+  ["M9", 1242.184, 184.0], ["M9", 1242.184, 190.0], ["M9", 1242.184, 196.0],
+  ["M9", 42.184, 234.0], ["M9", 42.184, 240.0], ["M9", 42.184, 246.0],
+  ["M9", 92.184, 234.0], ["M9", 92.184, 240.0], ["M9", 92.184, 246.0],
+  ["M9", 142.184, 234.0], ["M9", 142.184, 240.0], ["M9", 142.184, 246.0],
+  ["M9", 192.184, 234.0], ["M9", 192.184, 240.0], ["M9", 192.184, 246.0],
+  ["M9", 242.184, 234.0], ["M9", 242.184, 240.0], ["M9", 242.184, 246.0],
+  ["M9", 292.184, 234.0], ["M9", 292.184, 240.0], ["M9", 292.184, 246.0],
+  ["M9", 342.184, 234.0], ["M9", 342.184, 240.0], ["M9", 342.184, 246.0],
+  ["M9", 392.184, 234.0], ["M9", 392.184, 240.0], ["M9", 392.184, 246.0],
+  ["M9", 442.184, 234.0], ["M9", 442.184, 240.0], ["M9", 442.184, 246.0],
+  ["M9", 492.184, 234.0], ["M9", 492.184, 240.0], ["M9", 492.184, 246.0],
+  ["M9", 542.184, 234.0], ["M9", 542.184, 240.0], ["M9", 542.184, 246.0],
+  ["M9", 592.184, 234.0], ["M9", 592.184, 240.0], ["M9", 592.184, 246.0],
+  ["M9", 642.184, 234.0], ["M9", 642.184, 240.0], ["M9", 642.184, 246.0],
+  ["M9", 692.184, 234.0], ["M9", 692.184, 240.0], ["M9", 692.184, 246.0],
+  ["M9", 742.184, 234.0], ["M9", 742.184, 240.0], ["M9", 742.184, 246.0],
+  ["M9", 792.184, 234.0], ["M9", 792.184, 240.0], ["M9", 792.184, 246.0],
+  ["M9", 842.184, 234.0], ["M9", 842.184, 240.0], ["M9", 842.184, 246.0],
+  ["M9", 892.184, 234.0], ["M9", 892.184, 240.0], ["M9", 892.184, 246.0],
+  ["M9", 942.184, 234.0], ["M9", 942.184, 240.0], ["M9", 942.184, 246.0],
+  ["M9", 992.184, 234.0], ["M9", 992.184, 240.0], ["M9", 992.184, 246.0],
+  ["M9", 1042.184, 234.0], ["M9", 1042.184, 240.0], ["M9", 1042.184, 246.0],
+  ["M9", 1092.184, 234.0], ["M9", 1092.184, 240.0], ["M9", 1092.184, 246.0],
+  ["M9", 1142.184, 234.0], ["M9", 1142.184, 240.0], ["M9", 1142.184, 246.0],
+  ["M9", 1192.184, 234.0], ["M9", 1192.184, 240.0], ["M9", 1192.184, 246.0],
+  ["M9", 1242.184, 234.0], ["M9", 1242.184, 240.0], ["M9", 1242.184, 246.0],
+  ["M9", 42.184, 284.0], ["M9", 42.184, 290.0], ["M9", 42.184, 296.0],
+  ["M9", 92.184, 284.0], ["M9", 92.184, 290.0], ["M9", 92.184, 296.0],
+  ["M9", 142.184, 284.0], ["M9", 142.184, 290.0], ["M9", 142.184, 296.0],
+  ["M9", 192.184, 284.0], ["M9", 192.184, 290.0], ["M9", 192.184, 296.0],
+  ["M9", 242.184, 284.0], ["M9", 242.184, 290.0], ["M9", 242.184, 296.0],
+  ["M9", 292.184, 284.0], ["M9", 292.184, 290.0], ["M9", 292.184, 296.0],
+  ["M9", 342.184, 284.0], ["M9", 342.184, 290.0], ["M9", 342.184, 296.0],
+  ["M9", 392.184, 284.0], ["M9", 392.184, 290.0], ["M9", 392.184, 296.0],
+  ["M9", 442.184, 284.0], ["M9", 442.184, 290.0], ["M9", 442.184, 296.0],
+  ["M9", 492.184, 284.0], ["M9", 492.184, 290.0], ["M9", 492.184, 296.0],
+  ["M9", 542.184, 284.0], ["M9", 542.184, 290.0], ["M9", 542.184, 296.0],
+  ["M9", 592.184, 284.0], ["M9", 592.184, 290.0], ["M9", 592.184, 296.0],
+  ["M9", 642.184, 284.0], ["M9", 642.184, 290.0], ["M9", 642.184, 296.0],
+  ["M9", 692.184, 284.0], ["M9", 692.184, 290.0], ["M9", 692.184, 296.0],
+  ["M9", 742.184, 284.0], ["M9", 742.184, 290.0], ["M9", 742.184, 296.0],
+  ["M9", 792.184, 284.0], ["M9", 792.184, 290.0], ["M9", 792.184, 296.0],
+  ["M9", 842.184, 284.0], ["M9", 842.184, 290.0], ["M9", 842.184, 296.0],
+  ["M9", 892.184, 284.0], ["M9", 892.184, 290.0], ["M9", 892.184, 296.0],
+  ["M9", 942.184, 284.0], ["M9", 942.184, 290.0], ["M9", 942.184, 296.0],
+  ["M9", 992.184, 284.0], ["M9", 992.184, 290.0], ["M9", 992.184, 296.0],
+  ["M9", 1042.184, 284.0], ["M9", 1042.184, 290.0], ["M9", 1042.184, 296.0],
+  ["M9", 1092.184, 284.0], ["M9", 1092.184, 290.0], ["M9", 1092.184, 296.0],
+  ["M9", 1142.184, 284.0], ["M9", 1142.184, 290.0], ["M9", 1142.184, 296.0],
+  ["M9", 1192.184, 284.0], ["M9", 1192.184, 290.0], ["M9", 1192.184, 296.0],
+  ["M9", 1242.184, 284.0], ["M9", 1242.184, 290.0], ["M9", 1242.184, 296.0],
 ]
 sources.VSS = [
-  ["M9", 65.0, 59.0], ["M9", 65.0, 65.0], ["M9", 65.0, 71.0],
-  ["M9", 115.0, 59.0], ["M9", 115.0, 65.0], ["M9", 115.0, 71.0],
-  ["M9", 165.0, 59.0], ["M9", 165.0, 65.0], ["M9", 165.0, 71.0],
-  ["M9", 215.0, 59.0], ["M9", 215.0, 65.0], ["M9", 215.0, 71.0],
-  ["M9", 265.0, 59.0], ["M9", 265.0, 65.0], ["M9", 265.0, 71.0],
-  ["M9", 315.0, 59.0], ["M9", 315.0, 65.0], ["M9", 315.0, 71.0],
-  ["M9", 365.0, 59.0], ["M9", 365.0, 65.0], ["M9", 365.0, 71.0],
-  ["M9", 415.0, 59.0], ["M9", 415.0, 65.0], ["M9", 415.0, 71.0],
-  ["M9", 465.0, 59.0], ["M9", 465.0, 65.0], ["M9", 465.0, 71.0],
-  ["M9", 515.0, 59.0], ["M9", 515.0, 65.0], ["M9", 515.0, 71.0],
-  ["M9", 565.0, 59.0], ["M9", 565.0, 65.0], ["M9", 565.0, 71.0],
-  ["M9", 615.0, 59.0], ["M9", 615.0, 65.0], ["M9", 615.0, 71.0],
-  ["M9", 665.0, 59.0], ["M9", 665.0, 65.0], ["M9", 665.0, 71.0],
-  ["M9", 715.0, 59.0], ["M9", 715.0, 65.0], ["M9", 715.0, 71.0],
-  ["M9", 765.0, 59.0], ["M9", 765.0, 65.0], ["M9", 765.0, 71.0],
-  ["M9", 815.0, 59.0], ["M9", 815.0, 65.0], ["M9", 815.0, 71.0],
-  ["M9", 865.0, 59.0], ["M9", 865.0, 65.0], ["M9", 865.0, 71.0],
-  ["M9", 915.0, 59.0], ["M9", 915.0, 65.0], ["M9", 915.0, 71.0],
-  ["M9", 965.0, 59.0], ["M9", 965.0, 65.0], ["M9", 965.0, 71.0],
-  ["M9", 1015.0, 59.0], ["M9", 1015.0, 65.0], ["M9", 1015.0, 71.0],
-  ["M9", 65.0, 109.0], ["M9", 65.0, 115.0], ["M9", 65.0, 121.0],
-  ["M9", 115.0, 109.0], ["M9", 115.0, 115.0], ["M9", 115.0, 121.0],
-  ["M9", 165.0, 109.0], ["M9", 165.0, 115.0], ["M9", 165.0, 121.0],
-  ["M9", 215.0, 109.0], ["M9", 215.0, 115.0], ["M9", 215.0, 121.0],
-  ["M9", 265.0, 109.0], ["M9", 265.0, 115.0], ["M9", 265.0, 121.0],
-  ["M9", 315.0, 109.0], ["M9", 315.0, 115.0], ["M9", 315.0, 121.0],
-  ["M9", 365.0, 109.0], ["M9", 365.0, 115.0], ["M9", 365.0, 121.0],
-  ["M9", 415.0, 109.0], ["M9", 415.0, 115.0], ["M9", 415.0, 121.0],
-  ["M9", 465.0, 109.0], ["M9", 465.0, 115.0], ["M9", 465.0, 121.0],
-  ["M9", 515.0, 109.0], ["M9", 515.0, 115.0], ["M9", 515.0, 121.0],
-  ["M9", 565.0, 109.0], ["M9", 565.0, 115.0], ["M9", 565.0, 121.0],
-  ["M9", 615.0, 109.0], ["M9", 615.0, 115.0], ["M9", 615.0, 121.0],
-  ["M9", 665.0, 109.0], ["M9", 665.0, 115.0], ["M9", 665.0, 121.0],
-  ["M9", 715.0, 109.0], ["M9", 715.0, 115.0], ["M9", 715.0, 121.0],
-  ["M9", 765.0, 109.0], ["M9", 765.0, 115.0], ["M9", 765.0, 121.0],
-  ["M9", 815.0, 109.0], ["M9", 815.0, 115.0], ["M9", 815.0, 121.0],
-  ["M9", 865.0, 109.0], ["M9", 865.0, 115.0], ["M9", 865.0, 121.0],
-  ["M9", 915.0, 109.0], ["M9", 915.0, 115.0], ["M9", 915.0, 121.0],
-  ["M9", 965.0, 109.0], ["M9", 965.0, 115.0], ["M9", 965.0, 121.0],
-  ["M9", 1015.0, 109.0], ["M9", 1015.0, 115.0], ["M9", 1015.0, 121.0],
-  ["M9", 65.0, 159.0], ["M9", 65.0, 165.0], ["M9", 65.0, 171.0],
-  ["M9", 115.0, 159.0], ["M9", 115.0, 165.0], ["M9", 115.0, 171.0],
-  ["M9", 165.0, 159.0], ["M9", 165.0, 165.0], ["M9", 165.0, 171.0],
-  ["M9", 215.0, 159.0], ["M9", 215.0, 165.0], ["M9", 215.0, 171.0],
-  ["M9", 265.0, 159.0], ["M9", 265.0, 165.0], ["M9", 265.0, 171.0],
-  ["M9", 315.0, 159.0], ["M9", 315.0, 165.0], ["M9", 315.0, 171.0],
-  ["M9", 365.0, 159.0], ["M9", 365.0, 165.0], ["M9", 365.0, 171.0],
-  ["M9", 415.0, 159.0], ["M9", 415.0, 165.0], ["M9", 415.0, 171.0],
-  ["M9", 465.0, 159.0], ["M9", 465.0, 165.0], ["M9", 465.0, 171.0],
-  ["M9", 515.0, 159.0], ["M9", 515.0, 165.0], ["M9", 515.0, 171.0],
-  ["M9", 565.0, 159.0], ["M9", 565.0, 165.0], ["M9", 565.0, 171.0],
-  ["M9", 615.0, 159.0], ["M9", 615.0, 165.0], ["M9", 615.0, 171.0],
-  ["M9", 665.0, 159.0], ["M9", 665.0, 165.0], ["M9", 665.0, 171.0],
-  ["M9", 715.0, 159.0], ["M9", 715.0, 165.0], ["M9", 715.0, 171.0],
-  ["M9", 765.0, 159.0], ["M9", 765.0, 165.0], ["M9", 765.0, 171.0],
-  ["M9", 815.0, 159.0], ["M9", 815.0, 165.0], ["M9", 815.0, 171.0],
-  ["M9", 865.0, 159.0], ["M9", 865.0, 165.0], ["M9", 865.0, 171.0],
-  ["M9", 915.0, 159.0], ["M9", 915.0, 165.0], ["M9", 915.0, 171.0],
-  ["M9", 965.0, 159.0], ["M9", 965.0, 165.0], ["M9", 965.0, 171.0],
-  ["M9", 1015.0, 159.0], ["M9", 1015.0, 165.0], ["M9", 1015.0, 171.0],
-  ["M9", 65.0, 209.0], ["M9", 65.0, 215.0], ["M9", 65.0, 221.0],
-  ["M9", 115.0, 209.0], ["M9", 115.0, 215.0], ["M9", 115.0, 221.0],
-  ["M9", 165.0, 209.0], ["M9", 165.0, 215.0], ["M9", 165.0, 221.0],
-  ["M9", 215.0, 209.0], ["M9", 215.0, 215.0], ["M9", 215.0, 221.0],
-  ["M9", 265.0, 209.0], ["M9", 265.0, 215.0], ["M9", 265.0, 221.0],
-  ["M9", 315.0, 209.0], ["M9", 315.0, 215.0], ["M9", 315.0, 221.0],
-  ["M9", 365.0, 209.0], ["M9", 365.0, 215.0], ["M9", 365.0, 221.0],
-  ["M9", 415.0, 209.0], ["M9", 415.0, 215.0], ["M9", 415.0, 221.0],
-  ["M9", 465.0, 209.0], ["M9", 465.0, 215.0], ["M9", 465.0, 221.0],
-  ["M9", 515.0, 209.0], ["M9", 515.0, 215.0], ["M9", 515.0, 221.0],
-  ["M9", 565.0, 209.0], ["M9", 565.0, 215.0], ["M9", 565.0, 221.0],
-  ["M9", 615.0, 209.0], ["M9", 615.0, 215.0], ["M9", 615.0, 221.0],
-  ["M9", 665.0, 209.0], ["M9", 665.0, 215.0], ["M9", 665.0, 221.0],
-  ["M9", 715.0, 209.0], ["M9", 715.0, 215.0], ["M9", 715.0, 221.0],
-  ["M9", 765.0, 209.0], ["M9", 765.0, 215.0], ["M9", 765.0, 221.0],
-  ["M9", 815.0, 209.0], ["M9", 815.0, 215.0], ["M9", 815.0, 221.0],
-  ["M9", 865.0, 209.0], ["M9", 865.0, 215.0], ["M9", 865.0, 221.0],
-  ["M9", 915.0, 209.0], ["M9", 915.0, 215.0], ["M9", 915.0, 221.0],
-  ["M9", 965.0, 209.0], ["M9", 965.0, 215.0], ["M9", 965.0, 221.0],
-  ["M9", 1015.0, 209.0], ["M9", 1015.0, 215.0], ["M9", 1015.0, 221.0],
+  ["M9", 17.184, 59.0], ["M9", 17.184, 65.0], ["M9", 17.184, 71.0],
+  ["M9", 67.184, 59.0], ["M9", 67.184, 65.0], ["M9", 67.184, 71.0],
+  ["M9", 117.184, 59.0], ["M9", 117.184, 65.0], ["M9", 117.184, 71.0],
+  ["M9", 167.184, 59.0], ["M9", 167.184, 65.0], ["M9", 167.184, 71.0],
+  ["M9", 217.184, 59.0], ["M9", 217.184, 65.0], ["M9", 217.184, 71.0],
+  ["M9", 267.184, 59.0], ["M9", 267.184, 65.0], ["M9", 267.184, 71.0],
+  ["M9", 317.184, 59.0], ["M9", 317.184, 65.0], ["M9", 317.184, 71.0],
+  ["M9", 367.184, 59.0], ["M9", 367.184, 65.0], ["M9", 367.184, 71.0],
+  ["M9", 417.184, 59.0], ["M9", 417.184, 65.0], ["M9", 417.184, 71.0],
+  ["M9", 467.184, 59.0], ["M9", 467.184, 65.0], ["M9", 467.184, 71.0],
+  ["M9", 517.184, 59.0], ["M9", 517.184, 65.0], ["M9", 517.184, 71.0],
+  ["M9", 567.184, 59.0], ["M9", 567.184, 65.0], ["M9", 567.184, 71.0],
+  ["M9", 617.184, 59.0], ["M9", 617.184, 65.0], ["M9", 617.184, 71.0],
+  ["M9", 667.184, 59.0], ["M9", 667.184, 65.0], ["M9", 667.184, 71.0],
+  ["M9", 717.184, 59.0], ["M9", 717.184, 65.0], ["M9", 717.184, 71.0],
+  ["M9", 767.184, 59.0], ["M9", 767.184, 65.0], ["M9", 767.184, 71.0],
+  ["M9", 817.184, 59.0], ["M9", 817.184, 65.0], ["M9", 817.184, 71.0],
+  ["M9", 867.184, 59.0], ["M9", 867.184, 65.0], ["M9", 867.184, 71.0],
+  ["M9", 917.184, 59.0], ["M9", 917.184, 65.0], ["M9", 917.184, 71.0],
+  ["M9", 967.184, 59.0], ["M9", 967.184, 65.0], ["M9", 967.184, 71.0],
+  ["M9", 1017.184, 59.0], ["M9", 1017.184, 65.0], ["M9", 1017.184, 71.0],
+  ["M9", 1067.184, 59.0], ["M9", 1067.184, 65.0], ["M9", 1067.184, 71.0],
+  ["M9", 1117.184, 59.0], ["M9", 1117.184, 65.0], ["M9", 1117.184, 71.0],
+  ["M9", 1167.184, 59.0], ["M9", 1167.184, 65.0], ["M9", 1167.184, 71.0],
+  ["M9", 1217.184, 59.0], ["M9", 1217.184, 65.0], ["M9", 1217.184, 71.0],
+  ["M9", 1267.184, 59.0], ["M9", 1267.184, 65.0], ["M9", 1267.184, 71.0],
+  ["M9", 17.184, 109.0], ["M9", 17.184, 115.0], ["M9", 17.184, 121.0],
+  ["M9", 67.184, 109.0], ["M9", 67.184, 115.0], ["M9", 67.184, 121.0],
+  ["M9", 117.184, 109.0], ["M9", 117.184, 115.0], ["M9", 117.184, 121.0],
+  ["M9", 167.184, 109.0], ["M9", 167.184, 115.0], ["M9", 167.184, 121.0],
+  ["M9", 217.184, 109.0], ["M9", 217.184, 115.0], ["M9", 217.184, 121.0],
+  ["M9", 267.184, 109.0], ["M9", 267.184, 115.0], ["M9", 267.184, 121.0],
+  ["M9", 317.184, 109.0], ["M9", 317.184, 115.0], ["M9", 317.184, 121.0],
+  ["M9", 367.184, 109.0], ["M9", 367.184, 115.0], ["M9", 367.184, 121.0],
+  ["M9", 417.184, 109.0], ["M9", 417.184, 115.0], ["M9", 417.184, 121.0],
+  ["M9", 467.184, 109.0], ["M9", 467.184, 115.0], ["M9", 467.184, 121.0],
+  ["M9", 517.184, 109.0], ["M9", 517.184, 115.0], ["M9", 517.184, 121.0],
+  ["M9", 567.184, 109.0], ["M9", 567.184, 115.0], ["M9", 567.184, 121.0],
+  ["M9", 617.184, 109.0], ["M9", 617.184, 115.0], ["M9", 617.184, 121.0],
+  ["M9", 667.184, 109.0], ["M9", 667.184, 115.0], ["M9", 667.184, 121.0],
+  ["M9", 717.184, 109.0], ["M9", 717.184, 115.0], ["M9", 717.184, 121.0],
+  ["M9", 767.184, 109.0], ["M9", 767.184, 115.0], ["M9", 767.184, 121.0],
+  ["M9", 817.184, 109.0], ["M9", 817.184, 115.0], ["M9", 817.184, 121.0],
+  ["M9", 867.184, 109.0], ["M9", 867.184, 115.0], ["M9", 867.184, 121.0],
+  ["M9", 917.184, 109.0], ["M9", 917.184, 115.0], ["M9", 917.184, 121.0],
+  ["M9", 967.184, 109.0], ["M9", 967.184, 115.0], ["M9", 967.184, 121.0],
+  ["M9", 1017.184, 109.0], ["M9", 1017.184, 115.0], ["M9", 1017.184, 121.0],
+  ["M9", 1067.184, 109.0], ["M9", 1067.184, 115.0], ["M9", 1067.184, 121.0],
+  ["M9", 1117.184, 109.0], ["M9", 1117.184, 115.0], ["M9", 1117.184, 121.0],
+  ["M9", 1167.184, 109.0], ["M9", 1167.184, 115.0], ["M9", 1167.184, 121.0],
+  ["M9", 1217.184, 109.0], ["M9", 1217.184, 115.0], ["M9", 1217.184, 121.0],
+  ["M9", 1267.184, 109.0], ["M9", 1267.184, 115.0], ["M9", 1267.184, 121.0],
+  ["M9", 17.184, 159.0], ["M9", 17.184, 165.0], ["M9", 17.184, 171.0],
+  ["M9", 67.184, 159.0], ["M9", 67.184, 165.0], ["M9", 67.184, 171.0],
+  ["M9", 117.184, 159.0], ["M9", 117.184, 165.0], ["M9", 117.184, 171.0],
+  ["M9", 167.184, 159.0], ["M9", 167.184, 165.0], ["M9", 167.184, 171.0],
+  ["M9", 217.184, 159.0], ["M9", 217.184, 165.0], ["M9", 217.184, 171.0],
+  ["M9", 267.184, 159.0], ["M9", 267.184, 165.0], ["M9", 267.184, 171.0],
+  ["M9", 317.184, 159.0], ["M9", 317.184, 165.0], ["M9", 317.184, 171.0],
+  ["M9", 367.184, 159.0], ["M9", 367.184, 165.0], ["M9", 367.184, 171.0],
+  ["M9", 417.184, 159.0], ["M9", 417.184, 165.0], ["M9", 417.184, 171.0],
+  ["M9", 467.184, 159.0], ["M9", 467.184, 165.0], ["M9", 467.184, 171.0],
+  ["M9", 517.184, 159.0], ["M9", 517.184, 165.0], ["M9", 517.184, 171.0],
+  ["M9", 567.184, 159.0], ["M9", 567.184, 165.0], ["M9", 567.184, 171.0],
+  ["M9", 617.184, 159.0], ["M9", 617.184, 165.0], ["M9", 617.184, 171.0],
+  ["M9", 667.184, 159.0], ["M9", 667.184, 165.0], ["M9", 667.184, 171.0],
+  ["M9", 717.184, 159.0], ["M9", 717.184, 165.0], ["M9", 717.184, 171.0],
+  ["M9", 767.184, 159.0], ["M9", 767.184, 165.0], ["M9", 767.184, 171.0],
+  ["M9", 817.184, 159.0], ["M9", 817.184, 165.0], ["M9", 817.184, 171.0],
+  ["M9", 867.184, 159.0], ["M9", 867.184, 165.0], ["M9", 867.184, 171.0],
+  ["M9", 917.184, 159.0], ["M9", 917.184, 165.0], ["M9", 917.184, 171.0],
+  ["M9", 967.184, 159.0], ["M9", 967.184, 165.0], ["M9", 967.184, 171.0],
+  ["M9", 1017.184, 159.0], ["M9", 1017.184, 165.0], ["M9", 1017.184, 171.0],
+  ["M9", 1067.184, 159.0], ["M9", 1067.184, 165.0], ["M9", 1067.184, 171.0],
+  ["M9", 1117.184, 159.0], ["M9", 1117.184, 165.0], ["M9", 1117.184, 171.0],
+  ["M9", 1167.184, 159.0], ["M9", 1167.184, 165.0], ["M9", 1167.184, 171.0],
+  ["M9", 1217.184, 159.0], ["M9", 1217.184, 165.0], ["M9", 1217.184, 171.0],
+  ["M9", 1267.184, 159.0], ["M9", 1267.184, 165.0], ["M9", 1267.184, 171.0],
+  ["M9", 17.184, 209.0], ["M9", 17.184, 215.0], ["M9", 17.184, 221.0],
+  ["M9", 67.184, 209.0], ["M9", 67.184, 215.0], ["M9", 67.184, 221.0],
+  ["M9", 117.184, 209.0], ["M9", 117.184, 215.0], ["M9", 117.184, 221.0],
+  ["M9", 167.184, 209.0], ["M9", 167.184, 215.0], ["M9", 167.184, 221.0],
+  ["M9", 217.184, 209.0], ["M9", 217.184, 215.0], ["M9", 217.184, 221.0],
+  ["M9", 267.184, 209.0], ["M9", 267.184, 215.0], ["M9", 267.184, 221.0],
+  ["M9", 317.184, 209.0], ["M9", 317.184, 215.0], ["M9", 317.184, 221.0],
+  ["M9", 367.184, 209.0], ["M9", 367.184, 215.0], ["M9", 367.184, 221.0],
+  ["M9", 417.184, 209.0], ["M9", 417.184, 215.0], ["M9", 417.184, 221.0],
+  ["M9", 467.184, 209.0], ["M9", 467.184, 215.0], ["M9", 467.184, 221.0],
+  ["M9", 517.184, 209.0], ["M9", 517.184, 215.0], ["M9", 517.184, 221.0],
+  ["M9", 567.184, 209.0], ["M9", 567.184, 215.0], ["M9", 567.184, 221.0],
+  ["M9", 617.184, 209.0], ["M9", 617.184, 215.0], ["M9", 617.184, 221.0],
+  ["M9", 667.184, 209.0], ["M9", 667.184, 215.0], ["M9", 667.184, 221.0],
+  ["M9", 717.184, 209.0], ["M9", 717.184, 215.0], ["M9", 717.184, 221.0],
+  ["M9", 767.184, 209.0], ["M9", 767.184, 215.0], ["M9", 767.184, 221.0],
+  ["M9", 817.184, 209.0], ["M9", 817.184, 215.0], ["M9", 817.184, 221.0],
+  ["M9", 867.184, 209.0], ["M9", 867.184, 215.0], ["M9", 867.184, 221.0],
+  ["M9", 917.184, 209.0], ["M9", 917.184, 215.0], ["M9", 917.184, 221.0],
+  ["M9", 967.184, 209.0], ["M9", 967.184, 215.0], ["M9", 967.184, 221.0],
+  ["M9", 1017.184, 209.0], ["M9", 1017.184, 215.0], ["M9", 1017.184, 221.0],
+  ["M9", 1067.184, 209.0], ["M9", 1067.184, 215.0], ["M9", 1067.184, 221.0],
+  ["M9", 1117.184, 209.0], ["M9", 1117.184, 215.0], ["M9", 1117.184, 221.0],
+  ["M9", 1167.184, 209.0], ["M9", 1167.184, 215.0], ["M9", 1167.184, 221.0],
+  ["M9", 1217.184, 209.0], ["M9", 1217.184, 215.0], ["M9", 1217.184, 221.0],
+  ["M9", 1267.184, 209.0], ["M9", 1267.184, 215.0], ["M9", 1267.184, 221.0],
+  ["M9", 17.184, 259.0], ["M9", 17.184, 265.0], ["M9", 17.184, 271.0],
+  ["M9", 67.184, 259.0], ["M9", 67.184, 265.0], ["M9", 67.184, 271.0],
+  ["M9", 117.184, 259.0], ["M9", 117.184, 265.0], ["M9", 117.184, 271.0],
+  ["M9", 167.184, 259.0], ["M9", 167.184, 265.0], ["M9", 167.184, 271.0],
+  ["M9", 217.184, 259.0], ["M9", 217.184, 265.0], ["M9", 217.184, 271.0],
+  ["M9", 267.184, 259.0], ["M9", 267.184, 265.0], ["M9", 267.184, 271.0],
+  ["M9", 317.184, 259.0], ["M9", 317.184, 265.0], ["M9", 317.184, 271.0],
+  ["M9", 367.184, 259.0], ["M9", 367.184, 265.0], ["M9", 367.184, 271.0],
+  ["M9", 417.184, 259.0], ["M9", 417.184, 265.0], ["M9", 417.184, 271.0],
+  ["M9", 467.184, 259.0], ["M9", 467.184, 265.0], ["M9", 467.184, 271.0],
+  ["M9", 517.184, 259.0], ["M9", 517.184, 265.0], ["M9", 517.184, 271.0],
+  ["M9", 567.184, 259.0], ["M9", 567.184, 265.0], ["M9", 567.184, 271.0],
+  ["M9", 617.184, 259.0], ["M9", 617.184, 265.0], ["M9", 617.184, 271.0],
+  ["M9", 667.184, 259.0], ["M9", 667.184, 265.0], ["M9", 667.184, 271.0],
+  ["M9", 717.184, 259.0], ["M9", 717.184, 265.0], ["M9", 717.184, 271.0],
+  ["M9", 767.184, 259.0], ["M9", 767.184, 265.0], ["M9", 767.184, 271.0],
+  ["M9", 817.184, 259.0], ["M9", 817.184, 265.0], ["M9", 817.184, 271.0],
+  ["M9", 867.184, 259.0], ["M9", 867.184, 265.0], ["M9", 867.184, 271.0],
+  ["M9", 917.184, 259.0], ["M9", 917.184, 265.0], ["M9", 917.184, 271.0],
+  ["M9", 967.184, 259.0], ["M9", 967.184, 265.0], ["M9", 967.184, 271.0],
+  ["M9", 1017.184, 259.0], ["M9", 1017.184, 265.0], ["M9", 1017.184, 271.0],
+  ["M9", 1067.184, 259.0], ["M9", 1067.184, 265.0], ["M9", 1067.184, 271.0],
+  ["M9", 1117.184, 259.0], ["M9", 1117.184, 265.0], ["M9", 1117.184, 271.0],
+  ["M9", 1167.184, 259.0], ["M9", 1167.184, 265.0], ["M9", 1167.184, 271.0],
+  ["M9", 1217.184, 259.0], ["M9", 1217.184, 265.0], ["M9", 1217.184, 271.0],
+  ["M9", 1267.184, 259.0], ["M9", 1267.184, 265.0], ["M9", 1267.184, 271.0],
+  ["M9", 17.184, 309.0], ["M9", 17.184, 315.0], ["M9", 17.184, 321.0],
+  ["M9", 67.184, 309.0], ["M9", 67.184, 315.0], ["M9", 67.184, 321.0],
+  ["M9", 117.184, 309.0], ["M9", 117.184, 315.0], ["M9", 117.184, 321.0],
+  ["M9", 167.184, 309.0], ["M9", 167.184, 315.0], ["M9", 167.184, 321.0],
+  ["M9", 217.184, 309.0], ["M9", 217.184, 315.0], ["M9", 217.184, 321.0],
+  ["M9", 267.184, 309.0], ["M9", 267.184, 315.0], ["M9", 267.184, 321.0],
+  ["M9", 317.184, 309.0], ["M9", 317.184, 315.0], ["M9", 317.184, 321.0],
+  ["M9", 367.184, 309.0], ["M9", 367.184, 315.0], ["M9", 367.184, 321.0],
+  ["M9", 417.184, 309.0], ["M9", 417.184, 315.0], ["M9", 417.184, 321.0],
+  ["M9", 467.184, 309.0], ["M9", 467.184, 315.0], ["M9", 467.184, 321.0],
+  ["M9", 517.184, 309.0], ["M9", 517.184, 315.0], ["M9", 517.184, 321.0],
+  ["M9", 567.184, 309.0], ["M9", 567.184, 315.0], ["M9", 567.184, 321.0],
+  ["M9", 617.184, 309.0], ["M9", 617.184, 315.0], ["M9", 617.184, 321.0],
+  ["M9", 667.184, 309.0], ["M9", 667.184, 315.0], ["M9", 667.184, 321.0],
+  ["M9", 717.184, 309.0], ["M9", 717.184, 315.0], ["M9", 717.184, 321.0],
+  ["M9", 767.184, 309.0], ["M9", 767.184, 315.0], ["M9", 767.184, 321.0],
+  ["M9", 817.184, 309.0], ["M9", 817.184, 315.0], ["M9", 817.184, 321.0],
+  ["M9", 867.184, 309.0], ["M9", 867.184, 315.0], ["M9", 867.184, 321.0],
+  ["M9", 917.184, 309.0], ["M9", 917.184, 315.0], ["M9", 917.184, 321.0],
+  ["M9", 967.184, 309.0], ["M9", 967.184, 315.0], ["M9", 967.184, 321.0],
+  ["M9", 1017.184, 309.0], ["M9", 1017.184, 315.0], ["M9", 1017.184, 321.0],
+  ["M9", 1067.184, 309.0], ["M9", 1067.184, 315.0], ["M9", 1067.184, 321.0],
+  ["M9", 1117.184, 309.0], ["M9", 1117.184, 315.0], ["M9", 1117.184, 321.0],
+  ["M9", 1167.184, 309.0], ["M9", 1167.184, 315.0], ["M9", 1167.184, 321.0],
+  ["M9", 1217.184, 309.0], ["M9", 1217.184, 315.0], ["M9", 1217.184, 321.0],
+  ["M9", 1267.184, 309.0], ["M9", 1267.184, 315.0], ["M9", 1267.184, 321.0],
 ]
 
 # SCAN
