@@ -288,8 +288,8 @@ PICTURE_LEFS := $(GDS_LEFS) build/ibc_part/ibc_part.lef
 .PHONY: pictures
 pictures:
 	python3 flow/picture.py --gds build/ibc_part/ibc_part.gds --out runs/ibc_part_routed.png --width 900 --height 460
-	python3 flow/picture.py --def $(firstword $(wildcard build/ibc_top/routed.def) build/ibc_top/cts.def) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PICTURE_LEFS) --out runs/ibc_top_cts.png --width 1400 --height 400
+	python3 flow/picture.py --def build/ibc_top/routed.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PICTURE_LEFS) --out runs/ibc_top_routed.png --width 1400 --height 400
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the partition routed before its views feed the top,

@@ -117,8 +117,28 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 20% of die, 180%, 270 edges short
      - not reached
      - 1272.54 x 332.24 um
+   * - Partition, row end keep-outs, repair after routing (2026-12-24-closure-pass)
+     - ibc_part
+     - routed, GDS
+     - +6.9 ps (sign-off -8.7 ps)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 308.12 x 155.25 um, 69%
+   * - Top, enable tree by position, M6 straps at 5.4 um (2026-12-24-closure-pass)
+     - ibc_top
+     - routed, GDS
+     - -523.6 ps (extraction with faults)
+     - -710,013 ps
+     - -118.4 ps
+     - 11% of die, 162%, none short
+     - 5,805
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-24-top-demand (the top's wire demand, the route that
+Other records: 2026-12-24-closure-pass (the partition's drop and repair after
+routing, the top's first routed pass, flat timing and the whole top's scan
+shift), 2026-12-24-top-demand (the top's wire demand, the route that
 passed its overflow, and the partition's drop and mutant experiments),
 2026-12-23-bench (testbench and workload figures),
 2026-12-23-mutant-baseline (the RTL as the mutant check reads it),
@@ -126,7 +146,7 @@ passed its overflow, and the partition's drop and mutant experiments),
 
 ``ibc_part_routed.png`` is the routed partition from its GDS: first-metal
 rails and cells (orange), M6 wiring and straps (blue) and the SRAMs (dark),
-with the reserved band and the spine edge at the top. ``ibc_top_cts.png`` is
-the top after its clock tree, from its DEF and the partition abstracts: M7
-straps and wiring (red), the partitions' M6 (blue) and the spine across the
-middle. Both are drawn by ``make pictures``.
+with the reserved band and the spine edge at the top. ``ibc_top_routed.png`` is
+the routed top, from its DEF and the partition abstracts: M7 straps and wiring
+(red), the partitions' M6 (blue) and the spine across the middle, where the
+router's jogs on M7 cover it. Both are drawn by ``make pictures``.
