@@ -160,12 +160,14 @@ not say and the RTL already did; their test is named.
      - The reserved bands cannot carry the buses: a 51.75 um band holds 808
        M6 tracks before straps, the plan claimed about 1,300, and the buses
        over one row at the worst x need about 960.
-     - None yet. The plan now gives the band's real capacity. The chains'
-       port buffers no longer cross the spine, which left 270 gcell edges
-       short, but routes that pass them detour the broadcast buses by up to
-       1 ns.
-     - Top global route, ``runs/2026-12-24-top-routing.rst`` and
-       ``runs/2026-12-24-top-demand.rst``: open
+     - Partly. The plan now gives the band's real capacity. The chains'
+       port buffers no longer cross the spine, the scan-enable tree is
+       grouped by position and the spine's M6 straps are halved, so global
+       routing leaves no edge short. The detailed router still leaves 5,805
+       violations where more nets than tracks meet in the spine near the
+       fetch unit, and the routed top misses setup by 523.6 ps.
+     - Top route, ``runs/2026-12-24-top-demand.rst`` and
+       ``runs/2026-12-24-closure-pass.rst``: open
    * - C2
      - low
      - The floorplan text gave the planned outlines (260 x 130 um,
