@@ -62,8 +62,14 @@ the default the repair set those ends apart as out of reach).
 Sign-off's whole run on the last build (``signoff run signoff/ibc_part.toml
 -j 3 --record``) passed lock, rebuilt, size, structure, design, equiv, lvs,
 placement, crossings, grid, parasitics, corners, bench, rtl, coverage,
-macros, power, exceptions, constrained, clocks, sdc and routing, and ir
-passes (its only line asks for the pending row to go). Two checks fail:
+macros, power, exceptions, constrained, clocks, sdc, routing, gatesim and
+drc. The ir, mutants and record checks pass but for asking that their pending
+rows go: the drop is 0.27% on VSS and 0.14% on VDD, the mutant check catches
+27 of 30 over all modules (90%, bar 85%) and 17 of 20 in control logic
+(85%, bar 70%), with the tile_rows and coarse_rank cases in the bench, and the
+run wrote ``runs/signoff.csv``. The survivors are the three that change no
+output legal inputs reach (``match_y1``, ``pos_ok1``, ``two_cols``). Two
+checks fail:
 
 ::
 
@@ -159,6 +165,12 @@ FF      func   +13.3      0            -89.7
 FF      shift  +463.8     0            -461.9
 ======  =====  =========  ===========  =========
 
+The project's sum of the two levels' drops (``tests/ir_sum.py`` on both
+sign-off reports) gives 1.19% against 3% on each rail, taking the worse rail
+of each level (partition 0.27%, top 0.92%); the top's figure comes from
+``signoff run --only ir`` with the bump sources of ``flow/bump_sources.py``
+(VDD 0.80%, VSS 0.92%, against its 2.4% share).
+
 The scan shift of the whole routed top (``make scan-shift-top``), with the
 partition built once for its eight instances, passes: 454 chains, 198,965
 scan flops, 1,064 shift cycles, built in 256 s.
@@ -170,5 +182,5 @@ What was not done
   sign-off verdicts that rest on them are a first pass. The spine needs fewer
   horizontal wires near the fetch unit and the broadcast stages.
 * The partition's trial with a 20 ps aim after routing is not in the flow.
-* The mutant checks were not rerun to completion at the top: one attempt next
+* The mutant check was not rerun to completion at the top: one attempt next
   to other runs was stopped when a proof took 28 GB.
