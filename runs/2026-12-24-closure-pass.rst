@@ -175,6 +175,28 @@ The scan shift of the whole routed top (``make scan-shift-top``), with the
 partition built once for its eight instances, passes: 454 chains, 198,965
 scan flops, 1,064 shift cycles, built in 256 s.
 
+Top: first sign-off pass
+------------------------
+
+``signoff run signoff/ibc_top.toml -j 2`` on the routed top and its merged GDS,
+with gate simulation and the mutant check left out for time:
+
+::
+
+   PASS  lock, size
+   pass  antenna, placement, equiv, grid, macros, rtl, power, ir
+         (each fails only on asking that its pending row go)
+   OPEN  structure    fail unread_input: 8 unread inputs ... cfg_wdata[12], cfg_wdata[13] ...
+   OPEN  crossings    fail unlisted/func: 416 crossings with no [[crossing]] entry:
+                      scan_in[453] (asynchronous) to u_part7.scan_in[51] (core_clk)
+
+The bump sources of the configuration had been laid for the plan's die and
+lay 2.2 um off the M9 straps, so the first pass could not start the drop
+check; ``flow/bump_sources.py`` now writes them from the routed DEF. The run
+was then stopped by the machine's memory limit (a 26 GB process) in its
+routing and DRC checks, beside the partition's whole run, so routing, drc
+and lvs are not judged.
+
 What was not done
 -----------------
 
