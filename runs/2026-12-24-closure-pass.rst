@@ -197,6 +197,23 @@ was then stopped by the machine's memory limit (a 26 GB process) in its
 routing and DRC checks, beside the partition's whole run, so routing, drc
 and lvs are not judged.
 
+A second pass took the timing checks alone (``--only
+slack,electrical,parasitics,corners,clocks,sdc,constrained,exceptions``):
+
+::
+
+   fail setup/func/SS: -0.51186 ns, u_dispatch.part_data[121]$_DFFE_PP_/QN to u_part3/ctu_data[121];
+        5034 of 30656 endpoints miss
+   fail hold/func/SS: -0.10787 ns, u_part1/fr_slot_req to slot_req_spine[1]$_DFF_P_/D; 472 of 30630 miss
+   fail hold/shift/SS: -0.66779 ns, u_regs.request_toggle$_DFFE_PP_/QN to u_regs.u_request_sync.meta$_DFF_P_/D
+   fail slew/func/SS: 1649 pins over; worst scan_enable_buffer_0_225/A 1.138 ns (at most 0.32)
+   fail capacitance/func/SS: 36 pins over; worst rebuffer94590/Y 31.73 fF (at most 23.04)
+   fail SS: 2 of 60757 loaded nets have no or partial parasitics (unrouted or open?): net82624, net85405
+
+Setup at TT reads -191.7 ps and at FF -0.1 ps. The slew and load misses
+follow from the route stage's lack of any repair, which the overflow had
+forced; with a clean spine the repair on global routes can come back.
+
 What was not done
 -----------------
 
