@@ -117,7 +117,27 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of the register port's write data: no register field takes them, and writes ignore them (Interface specification, register map)"
+
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "a partition reads its scan_in only while scan_en is high; functional mode holds scan_en low, so the ports reach no register's functional input"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.shadow"]
+to = ["scan_out[36]", "scan_out[37]"]
+modes = ["func"]
+reason = "the reg_clk chains end on scan_out[36] and [37], which carry shadow bits only for a tester in shift mode; nothing samples them in functional mode"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
