@@ -88,9 +88,19 @@ if {[dict size $marked_nets] > $route_eco_net_limit} {
   detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
   check_placement
   check_antennas
+} else {
+  puts "route ECO: no router violation left for the marker ECO"
+}
+
+# The repair on extracted wires and the marker ECO both change cells and wires, so the
+# routed database and DEF are written again whenever either ran. Without this the views,
+# netlist, GDS and sign-off read the route from before the repair, while the reports and
+# parasitics below came from the repaired design (sign-off read -8.7 ps where the layout
+# tool read +25.7 ps).
+if {$routed_timing_repair || ([dict size $marked_nets] > 0 && [dict size $marked_nets] <= $route_eco_net_limit)} {
   save_stage routed
 } else {
-  puts "route ECO: no router violation, the routed database stands"
+  puts "route ECO: nothing changed, the routed database stands"
 }
 
 source $flow_dir/route_results.tcl
