@@ -91,7 +91,7 @@ TOP_STAMP = build/ibc_top/$(1).sha256
 $(eval $(call layout_stage,floorplan,ibc_part,part,$(floorplan_steps),synth-part,$(call PART_STAMP,synth)))
 $(eval $(call layout_stage,place,ibc_part,part,$(place_steps),floorplan-part,$(call PART_STAMP,floorplan)))
 $(eval $(call layout_stage,cts,ibc_part,part,$(cts_steps),place-part,$(call PART_STAMP,place)))
-$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts) flow/route_results.tcl tools/hooks/routed_timing.tcl))
+$(eval $(call layout_stage,route,ibc_part,part,$(route_steps),cts-part,$(call PART_STAMP,cts) flow/route_results.tcl flow/held_slew.tcl tools/hooks/routed_timing.tcl))
 
 # The top is built from the partition's abstract and timing views, written from the routed
 # partition; PART_VIEW_STAGE=place writes them from its placed database, so that the top

@@ -51,6 +51,23 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "route ECO: [dict size $marked_nets] nets named by router markers"
 
+# SLEW ON NETS HELD BY CASE ANALYSIS
+# Drivers sized up by flow/held_slew.tcl join the marked cells, so that the legalizer makes
+# room for them and their nets are routed again.
+if {[info exists held_slew_port]} {
+  source $flow_dir/held_slew.tcl
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach inst [repair_held_slew $held_slew_port $held_slew_limit $repair_slew_margin] {
+    dict set marked_insts [$inst getName] $inst
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set marked_nets [$net getName] $net
+      }
+    }
+  }
+}
+
 if {[dict size $marked_nets] > $route_eco_net_limit} {
   puts "route ECO: more than $route_eco_net_limit nets named, so the markers are left to the report"
 } elseif {[dict size $marked_nets] > 0} {

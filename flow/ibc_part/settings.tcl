@@ -94,5 +94,7 @@ set route_end_iteration 64
 # REPAIR ON EXTRACTED WIRES
 set route_eco_net_limit 200       ;# nets that the marker ECO takes up at most
 set routed_timing_repair 1
+set held_slew_port scan_en         ;# nets that case analysis holds, whose slew the repairs pass by
+set held_slew_limit 320            ;# ps, the kit's max_transition, which sign-off holds every pin to
 set routed_setup_margin 20         ;# ps; sign-off read a lane adder end 15.6 ps later than the layout tool
 set routed_area_per_period 20      ;# area that the repair may spend for 1% of the period
