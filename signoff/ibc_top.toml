@@ -134,10 +134,10 @@ reason = "a partition reads its scan_in only while scan_en is high; functional m
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.shadow"]
+from = ["u_regs.*"]
 to = ["scan_out[36]", "scan_out[37]"]
 modes = ["func"]
-reason = "the reg_clk chains end on scan_out[36] and [37], which carry shadow bits only for a tester in shift mode; nothing samples them in functional mode"
+reason = "the reg_clk chains end on scan_out[36] and [37], which carry the last register of each chain only for a tester in shift mode; nothing samples them in functional mode, and the stitch picks which register ends each chain"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
