@@ -135,8 +135,55 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 11% of die, 162%, none short
      - 5,805
      - 1272.54 x 332.24 um
+   * - Partition, repair saved, scan-enable slew ECO (2026-12-25-signoff-pass)
+     - ibc_part
+     - routed, GDS
+     - +25.6 ps (sign-off slack passes)
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 308.12 x 155.25 um, 69%
+   * - Top, trial A: slew repair on global routes (2026-12-25-signoff-pass)
+     - ibc_top
+     - global route, stopped
+     - -2,073.6 ps (global routes)
+     - -4,851,682 ps
+     - -231.8 ps
+     - incremental 817,786
+     - not reached
+     - 1272.54 x 332.24 um
+   * - Top, trial B: as A, then setup repair (2026-12-25-signoff-pass)
+     - ibc_top
+     - global route, stopped
+     - -1,375.1 ps (global routes)
+     - -2,611,049 ps
+     - -214.6 ps
+     - incremental 740,696
+     - not reached
+     - 1272.54 x 332.24 um
+   * - Top, trial C: placement density 0.45 (2026-12-25-signoff-pass)
+     - ibc_top
+     - detailed route, stopped at iteration 5
+     - +12.4 ps (clock tree)
+     - 0
+     - +20.7 ps
+     - 12% of die, 167%, none short
+     - 17,512 at iteration 5
+     - 1272.54 x 332.24 um
+   * - Top, final partition views (2026-12-25-signoff-pass)
+     - ibc_top
+     - routed, GDS
+     - -405.1 ps (extraction with faults)
+     - -364,418 ps
+     - -134.9 ps
+     - 13% of die, 177%, none short
+     - 24,575
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-24-closure-pass (the partition's drop and repair after
+Other records: 2026-12-25-signoff-pass (the partition's saved repair and
+sign-off run, the top's sign-off by parts and three route trials),
+2026-12-24-closure-pass (the partition's drop and repair after
 routing, the top's first routed pass, flat timing and the whole top's scan
 shift), 2026-12-24-top-demand (the top's wire demand, the route that
 passed its overflow, and the partition's drop and mutant experiments),
