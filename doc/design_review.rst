@@ -163,11 +163,15 @@ not say and the RTL already did; their test is named.
      - Partly. The plan now gives the band's real capacity. The chains'
        port buffers no longer cross the spine, the scan-enable tree is
        grouped by position and the spine's M6 straps are halved, so global
-       routing leaves no edge short. The detailed router still leaves 5,805
-       violations where more nets than tracks meet in the spine near the
-       fetch unit, and the routed top misses setup by 523.6 ps.
-     - Top route, ``runs/2026-12-24-top-demand.rst`` and
-       ``runs/2026-12-24-closure-pass.rst``: open
+       routing leaves no edge short. The detailed router still leaves
+       24,575 violations (5,805 and 7,968 in two earlier builds) where
+       column 2's scan and read-data pins lie under the dispatcher's CTU
+       FIFO, and the routed top misses setup by 405.1 ps. Repairs on the
+       global routes and a lower placement density were tried and made it
+       worse; the broadcast registers need copies per column.
+     - Top route, ``runs/2026-12-24-top-demand.rst``,
+       ``runs/2026-12-24-closure-pass.rst`` and
+       ``runs/2026-12-25-signoff-pass.rst``: open
    * - C2
      - low
      - The floorplan text gave the planned outlines (260 x 130 um,

@@ -322,7 +322,7 @@ needs: the reference window and the double-buffered current block
 the plan, so ``LANES`` is 8, and after two area cuts and the third lane
 stage the partition is 93,799 cells (23,167 flops). The outline grows with
 it: at 62% starting utilization the partition is 308.12 x 155.25 um, and the
-top 1272.54 x 332.24 um. The top logic is 38,321 cells (13,639 flops)
+top 1272.54 x 332.24 um. The top logic is 37,929 cells (13,639 flops)
 against 22,000.
 
 Power and IR drop
