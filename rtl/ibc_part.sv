@@ -55,6 +55,13 @@ module ibc_part
     rst_n <= reset_pin_n;
   end
 
+  // The pipeline's flops come up at any value, so for its first two edges after power-up
+  // rst_n may read high while the pin is already low. The submodules' assertions judge
+  // state only while the pin is high too; no logic reads check_en.
+  logic check_en;
+
+  assign check_en = core_rst_n;
+
   // INPUT PIN REGISTERS
   logic ctu_valid_q;
   logic [127:0] ctu_data_q;
@@ -437,6 +444,7 @@ module ibc_part
   part_coarse u_coarse (
     .clk(clk),
     .rst_n(rst_n),
+    .check_en(check_en),
     .scan_en(scan_en),
     .start(state == S_COARSE_START),
     .desc(desc),
@@ -533,6 +541,7 @@ module ibc_part
   part_refine u_refine (
     .clk(clk),
     .rst_n(rst_n),
+    .check_en(check_en),
     .start(state == S_REFINE_START),
     .desc(desc),
     .cfg_pic_height(pic_height),
@@ -616,6 +625,7 @@ module ibc_part
   part_rank u_rank (
     .clk(rank_clk),
     .rst_n(rst_n),
+    .check_en(check_en),
     .start(state == S_REFINE_START),
     .ctu_x(desc.ctu_x),
     .ctu_y(desc.ctu_y),

@@ -4,6 +4,7 @@ module part_coarse
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_en,  // reset pin high: the registered reset holds a real value (read by checks only)
   input  logic scan_en,
   input  logic start,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -187,7 +188,7 @@ module part_coarse
 
   // The window turns once a row offset, so a beat must not arrive before the last one is done.
   always_ff @(posedge clk) begin
-    if (rst_n && accept && proc_active) begin
+    if (rst_n && check_en && accept && proc_active) begin
       assert (proc_count == CW'(BEAT_CYCLES - 1))
       else $error("sweep beats closer than %0d cycles", BEAT_CYCLES);
     end

@@ -4,6 +4,7 @@ module part_rank
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_en,  // reset pin high: the registered reset holds a real value (read by checks only)
   input  logic start,  // a CTU's refinement begins
   input  logic [5:0] ctu_x,
   input  logic [5:0] ctu_y,
@@ -377,7 +378,7 @@ module part_rank
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !start) begin
+    if (rst_n && check_en && !start) begin
       assert ($countones(cost_valid & cost_close) <= 1)
       else $error("part_rank: two CUs close in one cycle");
       assert (!push || since_close >= 3'd4)

@@ -4,6 +4,7 @@ module part_refine
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_en,  // reset pin high: the registered reset holds a real value (read by checks only)
   input  logic start,  // coarse lists ready and refinement slot granted
   /* verilator lint_off UNUSEDSIGNAL */
   input  ctu_desc_t desc,  // position, lambda and predictor only
@@ -859,7 +860,7 @@ module part_refine
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && active) begin
+    if (rst_n && check_en && active) begin
       assert (!(pop && land_valid))
       else $error("part_refine: window row step meets a read landing");
       assert (!(launch_block.open && !cur_null && cur_cand != 5'd0))

@@ -46,6 +46,7 @@ module tb_part_coarse;
   part_coarse dut (
     .clk(clk),
     .rst_n(rst_n),
+    .check_en(1'b1),
     .scan_en(1'b0),
     .start(start),
     .desc(desc),

@@ -8,6 +8,7 @@ module tb_part_refine;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic check_en = 1'b1;  // the bench's reset holds from time 0
   always #5 clk = !clk;
 
   // PICTURE AND CURRENT CTU
@@ -131,6 +132,7 @@ module tb_part_refine;
   part_rank u_rank (
     .clk(clk),
     .rst_n(rst_n),
+    .check_en(check_en),
     .start(start),
     .ctu_x(desc.ctu_x),
     .ctu_y(desc.ctu_y),
