@@ -32,7 +32,7 @@ for line in open(args.pins):
         if kind != "B" and output == "1":
             driver[fields[0]] = (owner, pin, kind)
         elif kind != "B":
-            inputs[owner].append(fields[0])
+            inputs[owner].append((fields[0], pin))
     nets[fields[0]] = pins
     lines += 1
 if lines == 0:
@@ -50,9 +50,11 @@ def root(net, depth=0):
     owner, pin, kind = source
     if kind == "P":
         return "partition " + bare(pin)
-    if "." in owner or depth > 30 or not inputs[owner]:
+    # A register (output Q or QN) is a root even without a hierarchical name: the top's own
+    # stages are named at the top, and tracing one through its first input reached scan_en.
+    if "." in owner or depth > 30 or not inputs[owner] or pin in ("Q", "QN"):
         return bare(owner)
-    return root(inputs[owner][0], depth + 1)
+    return root(inputs[owner][0][0], depth + 1)
 
 
 def group(net):
