@@ -168,10 +168,14 @@ not say and the RTL already did; their test is named.
        column 2's scan and read-data pins lie under the dispatcher's CTU
        FIFO, and the routed top misses setup by 405.1 ps. Repairs on the
        global routes and a lower placement density were tried and made it
-       worse; the broadcast registers need copies per column.
+       worse; the broadcast registers need copies per column. Charged to
+       the registers that drive them, the read-data broadcast takes 28% of
+       the top's horizontal demand, the result channels about 18% and the
+       CTU broadcast about 11%.
      - Top route, ``runs/2026-12-24-top-demand.rst``,
-       ``runs/2026-12-24-closure-pass.rst`` and
-       ``runs/2026-12-25-signoff-pass.rst``: open
+       ``runs/2026-12-24-closure-pass.rst``,
+       ``runs/2026-12-25-signoff-pass.rst`` and
+       ``runs/2026-12-25-gatesim-shift.rst``: open
    * - C2
      - low
      - The floorplan text gave the planned outlines (260 x 130 um,

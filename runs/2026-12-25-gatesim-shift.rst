@@ -1,0 +1,132 @@
+Top gate simulation from power-up, shift-mode hold between the clocks, wire demand by register
+==============================================================================================
+
+Every figure below comes from ``signoff`` 1.6d and from builds at 6 threads.
+The top was not built again: its netlist after synthesis is byte for byte the
+one that the last session's sign-off judged (sha256 ``932ac22e...``), and its
+routed DEF and GDS are that session's, so the checks below read the same
+layout as ``runs/2026-12-25-signoff-pass.rst``.
+
+Gate simulation of the top from random power-up state
+-----------------------------------------------------
+
+The last sign-off of the top failed all 22 gate-level runs from the random
+starts 2 and 3 at their first clock edge, with ``part_rank``'s order
+assertion in ``u_part4``. A scratch build of the simulator on sign-off's own
+flattened netlist, with a probe in ``part_rank``, showed the cause:
+
+::
+
+   PROBE edge ibc_tb.dut.u_u_part1.u_rank t=476 rst_n=0 start=0 push=1
+   PROBE edge ibc_tb.dut.u_u_part2.u_rank t=476 rst_n=0 start=0 push=1
+   PROBE edge ibc_tb.dut.u_u_part4.u_rank t=476 rst_n=1 start=0 push=1
+   [0] %Error: part_rank.sv:388: Assertion failed in ibc_tb.dut.u_u_part4.u_rank
+
+The bench asserts the reset at 0.1 ns, before the first edge at 476 ps, and
+the top's synchronizer clears at once, so every partition's reset pin is low
+at that edge. But the partition registers its reset twice (one flop at the
+pin, one driving its tree), and those two flops come up at any value: for
+the first two edges ``rst_n`` inside a partition may read high while its pin
+is low, and the assertions judged the random state of the close queue.
+
+Fix (RTL, reason: the failing gate simulation): the assertions of
+``part_rank``, ``part_refine`` and ``part_coarse`` now also need the
+partition's reset pin high (``check_en``, which no logic reads). The
+partition's netlist after synthesis is unchanged byte for byte, so its
+layout and views did not change.
+
+* Scratch build on the top's synthesized netlist: 33 of 33 runs pass (11
+  bench runs from random starts 1, 2 and 3).
+* ``signoff run signoff/ibc_top.toml --only gatesim``: 22 of 22 runs pass
+  (synthesized and final netlists, random starts and all ones); the check
+  failed only on its pending row, which is now removed.
+
+Hold between the two clocks in shift mode
+-----------------------------------------
+
+In shift mode the tester drives both clocks in phase, so the shift
+constraints time ``reg_clk`` and ``core_clk`` together. The worst hold miss
+of the top was ``u_regs.shadow[33]`` (``reg_clk``) to
+``u_regs.core_copy[33]`` (``core_clk``), -532.6 ps at SS: the ``reg_clk``
+tree is about 0.3 ns deep and the ``core_clk`` tree about 1 ns. Of the 197
+ends that missed hold in shift mode at SS, 40 were such paths between the
+clocks (37 into ``core_copy``, three into synchronizers' first stages).
+
+While shifting, ``scan_en`` selects the scan input of every scan flop, and
+each chain holds flops of one clock only, so none of these paths captures
+anything. The shift constraints now drop their hold check, from the
+registers of each clock to those of the other; setup stays. A first form,
+from clock to clock, also cut the hold check of the ``reg_clk`` chains' scan
+ports, which are timed against ``core_clk``; sign-off's constraint check
+failed it (``port_hold: 4 ports are timed against a clock for setup, with
+hold cut``), and the exception now names registers.
+
+``signoff run signoff/ibc_top.toml --only slack,constrained,exceptions,sdc``
+on the same layout:
+
+======================  ===================  ==================
+Shift-mode hold         Before               After
+======================  ===================  ==================
+SS                      -532.6 ps, 197 ends  -128.1 ps, 157 ends
+TT                      -425.2 ps, 488 ends  -134.3 ps, 448 ends
+FF                      -359.7 ps, 673 ends  -133.6 ps, 633 ends
+======================  ===================  ==================
+
+The worst shift-mode hold miss is now the functional one,
+``u_part6/fr_data[25]`` to ``fetch_data_spine[187]``, the same as in
+functional mode. Flat timing of the shift mode on both levels' final
+netlists (``flow/flat_timing.tcl``, run by hand on the existing netlists):
+hold at SS -545.0 ps before, -80.0 ps after; at FF -365.7 ps before,
+-138.0 ps after; setup unchanged (+81.1 ps SS, +399.4 ps FF).
+
+Wire demand by register
+-----------------------
+
+``flow/wire_demand.py`` charged each net to the register or partition pin
+that drives it, through buffers. Registers of the top level itself have no
+hierarchical name, so the script traced them through their first input pin,
+which for a scan flop is its scan enable: 7.6% of the demand stood under
+``port scan_en``. A net driven from Q or QN is now charged to its register.
+On the top after its clock tree (1,129,480 um of horizontal half-perimeter,
+1,676 nets across x = 320 um):
+
+===============================================  ==========  =====
+Source                                           um          Share
+===============================================  ==========  =====
+read-data half copies (``half_rd_data``)         133,740     11.8%
+partition result pins (``res_data``)             113,580     10.1%
+read-data middle stage (``mid_rd_data``)         95,300      8.4%
+CTU broadcast (``u_dispatch.part_data``)         88,350      7.8%
+nets into partition ``rd_data`` pins             68,720      6.1%
+collector FIFOs                                  59,250      5.2%
+AXI beat register                                54,760      4.8%
+first result stage (``result_data_spine``)       52,270      4.6%
+scan enable tree                                 6,050       0.5%
+===============================================  ==========  =====
+
+The read-data broadcast from the west edge to all eight partitions takes
+28% of the demand, near the 256 x 1,100 um that any tree from the west edge
+needs; the result channels to the east edge take about 18%, the CTU
+broadcast about 11%. The crowded columns are x = 320 um (AXI sweep FIFO
+and read queue reaching east over the trunk) and x = 600 to 640 um (CTU
+port, fetch queues and result channels).
+
+A stale unit bench
+------------------
+
+``tests/unit/tb_part_coarse.sv``, which no make target or CI step runs,
+fails at this commit and at the one before it: 940 of 1,050 list entries
+differ from its exhaustive search (equal sums, other positions). The bench
+dates from the first RTL; the sign-off bench, whose result words all equal
+the reference model's, passes. It is listed as a miss in the README and not
+changed here. ``tests/unit/tb_part_refine.sv`` passes.
+
+Partition sign-off on the changed RTL
+-------------------------------------
+
+``signoff run signoff/ibc_part.toml -j 6 --record`` (87 minutes) on the
+same layout and the new RTL: SIGNOFF PASS, 28 checks pass (slack 36 of 36,
+worst setup +34.5 ps at SS and hold +8.9 ps at FF; ir VSS 0.27%; drc;
+lvs; gatesim 22 of 22; equiv; rtl; coverage 99.7% of lines and 99.0% of
+branches; mutants 90% over all modules and 85% in control logic, the
+survivors those of the last run). ``runs/signoff.csv`` came out unchanged.
