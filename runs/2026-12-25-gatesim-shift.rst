@@ -130,3 +130,16 @@ worst setup +34.5 ps at SS and hold +8.9 ps at FF; ir VSS 0.27%; drc;
 lvs; gatesim 22 of 22; equiv; rtl; coverage 99.7% of lines and 99.0% of
 branches; mutants 90% over all modules and 85% in control logic, the
 survivors those of the last run). ``runs/signoff.csv`` came out unchanged.
+
+The top's lvs check alone
+-------------------------
+
+``signoff run signoff/ibc_top.toml --only lvs -j 1``, with nothing else
+running, under ``/usr/bin/time -v``: sign-off's own process grew from 2 GB
+to 49.0 GB (maximum resident set 48,984,900 kB) in 17 minutes 52 seconds,
+while it held the top's GDS to its database, and was killed by the memory
+limit (signal 9) before it reported. With the drc check's two failed tries
+of the last session, neither deck can judge the top on this machine; both
+stand in ``signoff/pending`` as 'tool:' rows. In their place stand the
+project's own checks: the router's rule check (24,575 violations, 1 open
+net) and the equivalence proof of the routed netlist against the RTL.

@@ -181,8 +181,11 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 24,575
      - 1272.54 x 332.24 um
 
-Other records: 2026-12-25-signoff-pass (the partition's saved repair and
-sign-off run, the top's sign-off by parts and three route trials),
+Other records: 2026-12-25-gatesim-shift (the top's gate simulation from
+power-up, shift-mode hold between the clocks, wire demand by register, the
+partition's sign-off on the changed RTL), 2026-12-25-signoff-pass (the
+partition's saved repair and sign-off run, the top's sign-off by parts and
+three route trials),
 2026-12-24-closure-pass (the partition's drop and repair after
 routing, the top's first routed pass, flat timing and the whole top's scan
 shift), 2026-12-24-top-demand (the top's wire demand, the route that
