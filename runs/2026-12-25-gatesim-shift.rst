@@ -143,3 +143,22 @@ of the last session, neither deck can judge the top on this machine; both
 stand in ``signoff/pending`` as 'tool:' rows. In their place stand the
 project's own checks: the router's rule check (24,575 violations, 1 open
 net) and the equivalence proof of the routed netlist against the RTL.
+
+The top's mutant check alone
+----------------------------
+
+``signoff run signoff/ibc_top.toml --only mutants -j 4``, alone on the
+machine (34 minutes): 27 of 30 caught over all modules (90%, bar 85%) and 16
+of 20 in control logic (80%, bar 70%), so both bars pass; the check failed
+only on its pending row, which is removed, with the CI step's row. Its
+search for survivors that no output can see did not finish: one Yosys run
+grew to 42 GB and was killed, and the other had not finished after 15
+minutes, so the seven survivors count as survivors. They are: a constant
+bit of ``half_pic_height`` into ``u_part0`` (``rtl/ibc_top.sv`` line 426), a
+decimated buffer's clock-gate enable stuck at 1 (``u_part4``), a coarse-list
+sum bit (``u_part5``), the tracker's ``accept_y`` compare
+(``rtl/top_track.sv`` line 135), the fetch queue's reset
+(``rtl/top_fetch.sv`` line 80), a fetch state compare in ``u_part6`` and
+``part_refine``'s ``!run_busy`` in ``u_part7``. Each needs a better test,
+not a change of the design. The last figure, 25 of 30, was measured before
+the frame store checked the slot count.
