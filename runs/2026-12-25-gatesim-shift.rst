@@ -5,7 +5,11 @@ Every figure below comes from ``signoff`` 1.6d and from builds at 6 threads.
 The top was not built again: its netlist after synthesis is byte for byte the
 one that the last session's sign-off judged (sha256 ``932ac22e...``), and its
 routed DEF and GDS are that session's, so the checks below read the same
-layout as ``runs/2026-12-25-signoff-pass.rst``.
+layout as ``runs/2026-12-25-signoff-pass.rst``. The top's route stage, whose
+input stamp changed with the RTL, ran again at the end of the session
+(``make THREADS=6 route-top gds-top netlist-top``, 12.7 minutes): the routed
+DEF and netlist came out byte for byte the same, and the GDS differs only in
+1,716 bytes of its structures' date stamps.
 
 Gate simulation of the top from random power-up state
 -----------------------------------------------------
@@ -162,3 +166,30 @@ sum bit (``u_part5``), the tracker's ``accept_y`` compare
 ``part_refine``'s ``!run_busy`` in ``u_part7``. Each needs a better test,
 not a change of the design. The last figure, 25 of 30, was measured before
 the frame store checked the slot count.
+
+Next steps for the top, from the reports above
+----------------------------------------------
+
+No RTL or flow change for the top's route went in this session. What the
+reports point to, for the next one:
+
+* CTU broadcast. One ``part_data`` register cannot reach the far column in
+  a cycle (875 ps of wire against the partition's 550 ps budget), and the
+  partition's ready is read back across the die in the same cycle. A scheme
+  with no long single-cycle path: per-partition valid and ready registers
+  beside each partition, ``part_data`` held still for a multicycle path of
+  three cycles (with an assertion in the dispatcher that it never changes
+  while a valid is on its way), and one beat every few cycles. The
+  partition's ready counts every cycle with ready high as a possible
+  transfer, so once 256 beats are in it toggles every cycle until the last
+  one; a sender that learns the outcome late must therefore retry after an
+  odd number of cycles, or it can miss the last beat for ever. The
+  interface specification's "257 beats back to back" would change to the
+  new pace (257 beats of a CTU against some 168,000 cycles of search).
+* Read data. The broadcast from the west edge takes 28% of the horizontal
+  demand; the half copies and the middle stage overlap between x = 360 and
+  600 um. Per-column copies fed along one trunk would cut the overlap.
+* Hold. The remaining hold misses (partition outputs into the spine's first
+  stage, -128.1 ps) come from the routed clock reaching the top's
+  registers later than the tree was balanced for; the route stage has no
+  repair on extracted wires yet.
