@@ -192,4 +192,7 @@ reports point to, for the next one:
 * Hold. The remaining hold misses (partition outputs into the spine's first
   stage, -128.1 ps) come from the routed clock reaching the top's
   registers later than the tree was balanced for; the route stage has no
-  repair on extracted wires yet.
+  repair on extracted wires yet. A scratch run of the layout tool's repair
+  after routing (the partition's route ECO step, setup, hold and limits) on
+  the top's routed database declined to act: "The route is far from
+  closing, so nothing is repaired on it". It needs a cleaner route first.
