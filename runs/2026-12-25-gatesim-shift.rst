@@ -196,3 +196,12 @@ reports point to, for the next one:
   after routing (the partition's route ECO step, setup, hold and limits) on
   the top's routed database declined to act: "The route is far from
   closing, so nothing is repaired on it". It needs a cleaner route first.
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone with an empty HOME at 6 threads (the commit
+before the README's last edit): 38 passed, 0 failed, 4,470 s. The top's
+route repeated (24,575 router violations, -405.1 ps, -134.9 ps hold), flat
+timing gave the shift-mode hold above (-80.0 ps at SS), and the top's
+mutant step passed in 1,361 s.
