@@ -165,9 +165,9 @@ lint:
 	verilator --lint-only -Wall --top-module ibc_top $(TOP_FILES) $(MACRO_MODELS)
 	verilator --lint-only -Wall --top-module ibc_part $(PART_FILES) $(MACRO_MODELS)
 
-# The testbench in Verilator, one run for each entry of the bench's plusargs
+# The testbench in Verilator with its assertions, one run for each entry of the bench's plusargs
 BENCH_DIR := build/bench
-export BENCH_COMMAND = rm -rf $(BENCH_DIR)/obj && verilator --binary --timing -j $(THREADS) -Wno-fatal \
+export BENCH_COMMAND = rm -rf $(BENCH_DIR)/obj && verilator --binary --timing --assert -j $(THREADS) -Wno-fatal \
   --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(TOP_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
   || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 bench:

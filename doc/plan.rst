@@ -190,9 +190,9 @@ Top level
        to ``core_clk``
 
 The top has no SRAM. Read data goes to all partitions on one 256-bit broadcast
-bus, in two register stages (a middle stage and a copy for each half of the
-die), with a valid for each partition's own fetches and a shared valid for
-sweep beats. Sweep beats are paced from a FIFO of eight beats, one beat every
+bus, a chain of register stages along the spine with one stage beside each
+column of partitions, with a valid for each partition's own fetches and a
+shared valid for sweep beats. Sweep beats are paced from a FIFO of eight beats, one beat every
 ``ceil(128 / LANES)`` cycles, so a partition never holds the broadcast back. A
 burst of up to four beats is requested only when the FIFO has room for it,
 counting the beats granted and not yet broadcast. The pace therefore holds
@@ -401,8 +401,22 @@ Critical paths
   insert a cycle.
 * Coarse top-16 insert: ``LANES / 4`` candidates a cycle for each quadrant.
 * The broadcast and result buses across 1 mm: register stages at the spine,
-  at most two on the result path. The read-data broadcast has a middle stage
-  and one copy for each half of the die (two columns of partitions, both
-  rows), so that no stage drives more than about half the die and one copy
-  of the bus crosses its centre. Every partition gets its data, valids and
-  flush two cycles after the AXI master.
+  at most two on the result path. The read-data broadcast is a chain of four
+  stages, one beside each column of partitions (both rows), each fed by the
+  one before it, so that only one copy of the bus runs along any part of the
+  spine. Partition p gets its data, valids and flush (p mod 4) + 1 cycles
+  after the AXI master. An earlier form (a middle stage and one copy for each
+  half of the die) ran three copies of the bus side by side between the
+  first and second columns, and took 28% of the top's horizontal wire demand
+  (runs/2026-12-25-gatesim-shift.rst).
+* The CTU broadcast: one register in the dispatcher could not reach the far
+  column in the partition's 550 ps. It now has a stage beside each column:
+  the inner columns' stages take the dispatcher's register, the outer
+  columns' the inner ones', so a beat reaches its partition two or three
+  cycles after it is sent. The partition's ready cannot come back in time and
+  is not read: from free it stays high until 256 beats are in, then toggles
+  every cycle until the last one, and the CTU port's ready toggles in the same
+  way before a CTU's last beat. The dispatcher (now a port register and an
+  output register, with no FIFO, since nothing holds a beat back) and the
+  stages keep every gap between beats, so the last beat meets a high ready.
+  An assertion at each partition's pins checks that no beat meets a low ready.

@@ -179,7 +179,6 @@ module ibc_top
     .ctu_ready(ctu_ready_q),
     .ctu_data(ctu_data),
     .part_valid(part_ctu_valid),
-    .part_ready(part_ctu_ready),
     .part_data(part_ctu_data),
     .part_busy(busy_spine),
     .pic_start_ok(pic_start_ok && sweep_idle),
@@ -327,76 +326,117 @@ module ibc_top
   );
 
   // BROADCAST SPINE STAGES
-  // The broadcast crosses the die in two register stages. The middle stage takes the AXI
-  // master's outputs; each half of the die (two columns of partitions, both rows) then
-  // gets its own copy, placed between its four partitions. No stage drives more than
-  // about half the die, and only one copy of the bus crosses the die's centre. Every
-  // partition gets its data, valids and flush two cycles after the AXI master, so their
-  // order is the master's.
-  // Half 0 holds partitions 0, 1, 4 and 5 (the western columns), half 1 holds 2, 3, 6
-  // and 7. A partition's fill valid in its half's copy is bit (p mod 2) + 2 * (p / 4).
-  logic [255:0] mid_rd_data;
-  logic [7:0] mid_fill_valid;
-  logic mid_sweep_valid;
-  logic [5:0] mid_sweep_band;
-  logic [6:0] mid_sweep_beat;
-  logic mid_flush;
-  logic [5:0] mid_pic_width;
-  logic [11:0] mid_pic_height;
-  logic [5:0] mid_lag;
+  // The read-data broadcast runs along the spine as one chain of register stages, one
+  // stage beside each column of partitions (column c holds partitions c and c + 4, one in
+  // each row). Stage 0 takes the AXI master's outputs, stage c takes stage c - 1's, and
+  // column c's two partitions read stage c. Only one copy of the bus then runs along any
+  // part of the spine. Partition p gets its data, valids and flush (p mod 4) + 1 cycles
+  // after the AXI master, the same delay for all of them, so their order is the master's.
+  logic [255:0] col_rd_data [4];
+  logic [7:0] col_fill_valid [4];
+  logic col_sweep_valid [4];
+  logic [5:0] col_sweep_band [4];
+  logic [6:0] col_sweep_beat [4];
+  logic col_flush [4];
+  logic [5:0] col_pic_width [4];
+  logic [11:0] col_pic_height [4];
+  logic [5:0] col_lag [4];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
-      mid_fill_valid <= 8'd0;
-      mid_sweep_valid <= 1'b0;
-      mid_flush <= 1'b0;
+      col_fill_valid[0] <= 8'd0;
+      col_sweep_valid[0] <= 1'b0;
+      col_flush[0] <= 1'b0;
     end else begin
-      mid_fill_valid <= rd_fill_valid;
-      mid_sweep_valid <= rd_sweep_valid;
-      mid_flush <= pic_clear;
+      col_fill_valid[0] <= rd_fill_valid;
+      col_sweep_valid[0] <= rd_sweep_valid;
+      col_flush[0] <= pic_clear;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    mid_rd_data <= rd_data;
-    mid_sweep_band <= rd_sweep_band;
-    mid_sweep_beat <= rd_sweep_beat;
-    mid_pic_width <= pic_width;
-    mid_pic_height <= pic_height;
-    mid_lag <= lag;
+    col_rd_data[0] <= rd_data;
+    col_sweep_band[0] <= rd_sweep_band;
+    col_sweep_beat[0] <= rd_sweep_beat;
+    col_pic_width[0] <= pic_width;
+    col_pic_height[0] <= pic_height;
+    col_lag[0] <= lag;
   end
 
-  logic [255:0] half_rd_data [2];
-  logic [3:0] half_fill_valid [2];
-  logic half_sweep_valid [2];
-  logic [5:0] half_sweep_band [2];
-  logic [6:0] half_sweep_beat [2];
-  logic half_flush [2];
-  logic [5:0] half_pic_width [2];
-  logic [11:0] half_pic_height [2];
-  logic [5:0] half_lag [2];
-
-  for (genvar h = 0; h < 2; h++) begin : g_half
+  for (genvar c = 1; c < 4; c++) begin : g_col
     always_ff @(posedge core_clk) begin
       if (!core_rst_sync_n) begin
-        half_fill_valid[h] <= 4'd0;
-        half_sweep_valid[h] <= 1'b0;
-        half_flush[h] <= 1'b0;
+        col_fill_valid[c] <= 8'd0;
+        col_sweep_valid[c] <= 1'b0;
+        col_flush[c] <= 1'b0;
       end else begin
-        half_fill_valid[h] <= {mid_fill_valid[2*h+5], mid_fill_valid[2*h+4],
-                               mid_fill_valid[2*h+1], mid_fill_valid[2*h]};
-        half_sweep_valid[h] <= mid_sweep_valid;
-        half_flush[h] <= mid_flush;
+        col_fill_valid[c] <= col_fill_valid[c-1];
+        col_sweep_valid[c] <= col_sweep_valid[c-1];
+        col_flush[c] <= col_flush[c-1];
       end
     end
 
     always_ff @(posedge core_clk) begin
-      half_rd_data[h] <= mid_rd_data;
-      half_sweep_band[h] <= mid_sweep_band;
-      half_sweep_beat[h] <= mid_sweep_beat;
-      half_pic_width[h] <= mid_pic_width;
-      half_pic_height[h] <= mid_pic_height;
-      half_lag[h] <= mid_lag;
+      col_rd_data[c] <= col_rd_data[c-1];
+      col_sweep_band[c] <= col_sweep_band[c-1];
+      col_sweep_beat[c] <= col_sweep_beat[c-1];
+      col_pic_width[c] <= col_pic_width[c-1];
+      col_pic_height[c] <= col_pic_height[c-1];
+      col_lag[c] <= col_lag[c-1];
+    end
+  end
+
+  // The CTU broadcast leaves the dispatcher near the die's centre for the stages of the
+  // two inner columns (1 and 2), and each of those feeds the stage of the outer column on
+  // its side (0 and 3). An inner column's partitions get a beat two cycles after the
+  // dispatcher sends it, an outer column's three. The partitions' ready is not read back
+  // (top_dispatch, PARTITION OUTPUT). An inner stage carries the valids of its own column
+  // and of the outer one; bit r of a column's valid is the partition in row r.
+  logic [127:0] ctu_col_data [4];
+  logic [1:0] ctu_col_valid [4];
+  logic [1:0] ctu_outer_valid [3];
+
+  for (genvar c = 1; c < 3; c++) begin : g_ctu_inner
+    localparam int OUTER = (c == 1) ? 0 : 3;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_sync_n) begin
+        ctu_col_valid[c] <= 2'd0;
+        ctu_outer_valid[c] <= 2'd0;
+      end else begin
+        ctu_col_valid[c] <= {part_ctu_valid[c+4], part_ctu_valid[c]};
+        ctu_outer_valid[c] <= {part_ctu_valid[OUTER+4], part_ctu_valid[OUTER]};
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      ctu_col_data[c] <= part_ctu_data;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c += 3) begin : g_ctu_outer
+    localparam int INNER = (c == 0) ? 1 : 2;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_sync_n) begin
+        ctu_col_valid[c] <= 2'd0;
+      end else begin
+        ctu_col_valid[c] <= ctu_outer_valid[INNER];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      ctu_col_data[c] <= ctu_col_data[INNER];
+    end
+  end
+
+  // Every beat meets a high ready at its partition's pins.
+  for (genvar p = 0; p < 8; p++) begin : g_ctu_check
+    always_ff @(posedge core_clk) begin
+      if (core_rst_sync_n) begin
+        assert (!ctu_col_valid[p%4][p/4] || part_ctu_ready[p])
+          else $error("CTU beat at partition %0d while its ready is low", p);
+      end
     end
   end
 
@@ -419,24 +459,24 @@ module ibc_top
   ibc_part u_part0 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[0]),
+    .ctu_valid(ctu_col_valid[0][0]),
     .ctu_ready(part_ctu_ready[0]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[0]),
-    .cfg_pic_height(half_pic_height[0]),
-    .cfg_lag(half_lag[0]),
+    .ctu_data(ctu_col_data[0]),
+    .cfg_pic_width(col_pic_width[0]),
+    .cfg_pic_height(col_pic_height[0]),
+    .cfg_lag(col_lag[0]),
     .fr_valid(fetch_valid_part[0]),
     .fr_ready(fetch_ready_spine[0]),
     .fr_data(fetch_data_part[0]),
     .fr_slot_req(slot_req_part[0]),
     .fr_slot_grant(slot_grant_spine[0]),
     .fr_sweep_req(sweep_want_part[0]),
-    .rd_data(half_rd_data[0]),
-    .rd_sweep_valid(half_sweep_valid[0]),
-    .rd_sweep_band(half_sweep_band[0]),
-    .rd_sweep_beat(half_sweep_beat[0]),
-    .rd_fill_valid(half_fill_valid[0][0]),
-    .rd_flush(half_flush[0]),
+    .rd_data(col_rd_data[0]),
+    .rd_sweep_valid(col_sweep_valid[0]),
+    .rd_sweep_band(col_sweep_band[0]),
+    .rd_sweep_beat(col_sweep_beat[0]),
+    .rd_fill_valid(col_fill_valid[0][0]),
+    .rd_flush(col_flush[0]),
     .res_valid(result_valid_part[0]),
     .res_ready(result_ready_spine[0]),
     .res_data(result_data_part[0]),
@@ -449,24 +489,24 @@ module ibc_top
   ibc_part u_part1 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[1]),
+    .ctu_valid(ctu_col_valid[1][0]),
     .ctu_ready(part_ctu_ready[1]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[0]),
-    .cfg_pic_height(half_pic_height[0]),
-    .cfg_lag(half_lag[0]),
+    .ctu_data(ctu_col_data[1]),
+    .cfg_pic_width(col_pic_width[1]),
+    .cfg_pic_height(col_pic_height[1]),
+    .cfg_lag(col_lag[1]),
     .fr_valid(fetch_valid_part[1]),
     .fr_ready(fetch_ready_spine[1]),
     .fr_data(fetch_data_part[1]),
     .fr_slot_req(slot_req_part[1]),
     .fr_slot_grant(slot_grant_spine[1]),
     .fr_sweep_req(sweep_want_part[1]),
-    .rd_data(half_rd_data[0]),
-    .rd_sweep_valid(half_sweep_valid[0]),
-    .rd_sweep_band(half_sweep_band[0]),
-    .rd_sweep_beat(half_sweep_beat[0]),
-    .rd_fill_valid(half_fill_valid[0][1]),
-    .rd_flush(half_flush[0]),
+    .rd_data(col_rd_data[1]),
+    .rd_sweep_valid(col_sweep_valid[1]),
+    .rd_sweep_band(col_sweep_band[1]),
+    .rd_sweep_beat(col_sweep_beat[1]),
+    .rd_fill_valid(col_fill_valid[1][1]),
+    .rd_flush(col_flush[1]),
     .res_valid(result_valid_part[1]),
     .res_ready(result_ready_spine[1]),
     .res_data(result_data_part[1]),
@@ -479,24 +519,24 @@ module ibc_top
   ibc_part u_part2 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[2]),
+    .ctu_valid(ctu_col_valid[2][0]),
     .ctu_ready(part_ctu_ready[2]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[1]),
-    .cfg_pic_height(half_pic_height[1]),
-    .cfg_lag(half_lag[1]),
+    .ctu_data(ctu_col_data[2]),
+    .cfg_pic_width(col_pic_width[2]),
+    .cfg_pic_height(col_pic_height[2]),
+    .cfg_lag(col_lag[2]),
     .fr_valid(fetch_valid_part[2]),
     .fr_ready(fetch_ready_spine[2]),
     .fr_data(fetch_data_part[2]),
     .fr_slot_req(slot_req_part[2]),
     .fr_slot_grant(slot_grant_spine[2]),
     .fr_sweep_req(sweep_want_part[2]),
-    .rd_data(half_rd_data[1]),
-    .rd_sweep_valid(half_sweep_valid[1]),
-    .rd_sweep_band(half_sweep_band[1]),
-    .rd_sweep_beat(half_sweep_beat[1]),
-    .rd_fill_valid(half_fill_valid[1][0]),
-    .rd_flush(half_flush[1]),
+    .rd_data(col_rd_data[2]),
+    .rd_sweep_valid(col_sweep_valid[2]),
+    .rd_sweep_band(col_sweep_band[2]),
+    .rd_sweep_beat(col_sweep_beat[2]),
+    .rd_fill_valid(col_fill_valid[2][2]),
+    .rd_flush(col_flush[2]),
     .res_valid(result_valid_part[2]),
     .res_ready(result_ready_spine[2]),
     .res_data(result_data_part[2]),
@@ -509,24 +549,24 @@ module ibc_top
   ibc_part u_part3 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[3]),
+    .ctu_valid(ctu_col_valid[3][0]),
     .ctu_ready(part_ctu_ready[3]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[1]),
-    .cfg_pic_height(half_pic_height[1]),
-    .cfg_lag(half_lag[1]),
+    .ctu_data(ctu_col_data[3]),
+    .cfg_pic_width(col_pic_width[3]),
+    .cfg_pic_height(col_pic_height[3]),
+    .cfg_lag(col_lag[3]),
     .fr_valid(fetch_valid_part[3]),
     .fr_ready(fetch_ready_spine[3]),
     .fr_data(fetch_data_part[3]),
     .fr_slot_req(slot_req_part[3]),
     .fr_slot_grant(slot_grant_spine[3]),
     .fr_sweep_req(sweep_want_part[3]),
-    .rd_data(half_rd_data[1]),
-    .rd_sweep_valid(half_sweep_valid[1]),
-    .rd_sweep_band(half_sweep_band[1]),
-    .rd_sweep_beat(half_sweep_beat[1]),
-    .rd_fill_valid(half_fill_valid[1][1]),
-    .rd_flush(half_flush[1]),
+    .rd_data(col_rd_data[3]),
+    .rd_sweep_valid(col_sweep_valid[3]),
+    .rd_sweep_band(col_sweep_band[3]),
+    .rd_sweep_beat(col_sweep_beat[3]),
+    .rd_fill_valid(col_fill_valid[3][3]),
+    .rd_flush(col_flush[3]),
     .res_valid(result_valid_part[3]),
     .res_ready(result_ready_spine[3]),
     .res_data(result_data_part[3]),
@@ -539,24 +579,24 @@ module ibc_top
   ibc_part u_part4 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[4]),
+    .ctu_valid(ctu_col_valid[0][1]),
     .ctu_ready(part_ctu_ready[4]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[0]),
-    .cfg_pic_height(half_pic_height[0]),
-    .cfg_lag(half_lag[0]),
+    .ctu_data(ctu_col_data[0]),
+    .cfg_pic_width(col_pic_width[0]),
+    .cfg_pic_height(col_pic_height[0]),
+    .cfg_lag(col_lag[0]),
     .fr_valid(fetch_valid_part[4]),
     .fr_ready(fetch_ready_spine[4]),
     .fr_data(fetch_data_part[4]),
     .fr_slot_req(slot_req_part[4]),
     .fr_slot_grant(slot_grant_spine[4]),
     .fr_sweep_req(sweep_want_part[4]),
-    .rd_data(half_rd_data[0]),
-    .rd_sweep_valid(half_sweep_valid[0]),
-    .rd_sweep_band(half_sweep_band[0]),
-    .rd_sweep_beat(half_sweep_beat[0]),
-    .rd_fill_valid(half_fill_valid[0][2]),
-    .rd_flush(half_flush[0]),
+    .rd_data(col_rd_data[0]),
+    .rd_sweep_valid(col_sweep_valid[0]),
+    .rd_sweep_band(col_sweep_band[0]),
+    .rd_sweep_beat(col_sweep_beat[0]),
+    .rd_fill_valid(col_fill_valid[0][4]),
+    .rd_flush(col_flush[0]),
     .res_valid(result_valid_part[4]),
     .res_ready(result_ready_spine[4]),
     .res_data(result_data_part[4]),
@@ -569,24 +609,24 @@ module ibc_top
   ibc_part u_part5 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[5]),
+    .ctu_valid(ctu_col_valid[1][1]),
     .ctu_ready(part_ctu_ready[5]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[0]),
-    .cfg_pic_height(half_pic_height[0]),
-    .cfg_lag(half_lag[0]),
+    .ctu_data(ctu_col_data[1]),
+    .cfg_pic_width(col_pic_width[1]),
+    .cfg_pic_height(col_pic_height[1]),
+    .cfg_lag(col_lag[1]),
     .fr_valid(fetch_valid_part[5]),
     .fr_ready(fetch_ready_spine[5]),
     .fr_data(fetch_data_part[5]),
     .fr_slot_req(slot_req_part[5]),
     .fr_slot_grant(slot_grant_spine[5]),
     .fr_sweep_req(sweep_want_part[5]),
-    .rd_data(half_rd_data[0]),
-    .rd_sweep_valid(half_sweep_valid[0]),
-    .rd_sweep_band(half_sweep_band[0]),
-    .rd_sweep_beat(half_sweep_beat[0]),
-    .rd_fill_valid(half_fill_valid[0][3]),
-    .rd_flush(half_flush[0]),
+    .rd_data(col_rd_data[1]),
+    .rd_sweep_valid(col_sweep_valid[1]),
+    .rd_sweep_band(col_sweep_band[1]),
+    .rd_sweep_beat(col_sweep_beat[1]),
+    .rd_fill_valid(col_fill_valid[1][5]),
+    .rd_flush(col_flush[1]),
     .res_valid(result_valid_part[5]),
     .res_ready(result_ready_spine[5]),
     .res_data(result_data_part[5]),
@@ -599,24 +639,24 @@ module ibc_top
   ibc_part u_part6 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[6]),
+    .ctu_valid(ctu_col_valid[2][1]),
     .ctu_ready(part_ctu_ready[6]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[1]),
-    .cfg_pic_height(half_pic_height[1]),
-    .cfg_lag(half_lag[1]),
+    .ctu_data(ctu_col_data[2]),
+    .cfg_pic_width(col_pic_width[2]),
+    .cfg_pic_height(col_pic_height[2]),
+    .cfg_lag(col_lag[2]),
     .fr_valid(fetch_valid_part[6]),
     .fr_ready(fetch_ready_spine[6]),
     .fr_data(fetch_data_part[6]),
     .fr_slot_req(slot_req_part[6]),
     .fr_slot_grant(slot_grant_spine[6]),
     .fr_sweep_req(sweep_want_part[6]),
-    .rd_data(half_rd_data[1]),
-    .rd_sweep_valid(half_sweep_valid[1]),
-    .rd_sweep_band(half_sweep_band[1]),
-    .rd_sweep_beat(half_sweep_beat[1]),
-    .rd_fill_valid(half_fill_valid[1][2]),
-    .rd_flush(half_flush[1]),
+    .rd_data(col_rd_data[2]),
+    .rd_sweep_valid(col_sweep_valid[2]),
+    .rd_sweep_band(col_sweep_band[2]),
+    .rd_sweep_beat(col_sweep_beat[2]),
+    .rd_fill_valid(col_fill_valid[2][6]),
+    .rd_flush(col_flush[2]),
     .res_valid(result_valid_part[6]),
     .res_ready(result_ready_spine[6]),
     .res_data(result_data_part[6]),
@@ -629,24 +669,24 @@ module ibc_top
   ibc_part u_part7 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
-    .ctu_valid(part_ctu_valid[7]),
+    .ctu_valid(ctu_col_valid[3][1]),
     .ctu_ready(part_ctu_ready[7]),
-    .ctu_data(part_ctu_data),
-    .cfg_pic_width(half_pic_width[1]),
-    .cfg_pic_height(half_pic_height[1]),
-    .cfg_lag(half_lag[1]),
+    .ctu_data(ctu_col_data[3]),
+    .cfg_pic_width(col_pic_width[3]),
+    .cfg_pic_height(col_pic_height[3]),
+    .cfg_lag(col_lag[3]),
     .fr_valid(fetch_valid_part[7]),
     .fr_ready(fetch_ready_spine[7]),
     .fr_data(fetch_data_part[7]),
     .fr_slot_req(slot_req_part[7]),
     .fr_slot_grant(slot_grant_spine[7]),
     .fr_sweep_req(sweep_want_part[7]),
-    .rd_data(half_rd_data[1]),
-    .rd_sweep_valid(half_sweep_valid[1]),
-    .rd_sweep_band(half_sweep_band[1]),
-    .rd_sweep_beat(half_sweep_beat[1]),
-    .rd_fill_valid(half_fill_valid[1][3]),
-    .rd_flush(half_flush[1]),
+    .rd_data(col_rd_data[3]),
+    .rd_sweep_valid(col_sweep_valid[3]),
+    .rd_sweep_band(col_sweep_band[3]),
+    .rd_sweep_beat(col_sweep_beat[3]),
+    .rd_fill_valid(col_fill_valid[3][7]),
+    .rd_flush(col_flush[3]),
     .res_valid(result_valid_part[7]),
     .res_ready(result_ready_spine[7]),
     .res_data(result_data_part[7]),

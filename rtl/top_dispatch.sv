@@ -10,7 +10,6 @@ module top_dispatch
   input  logic [127:0] ctu_data,
 
   output logic [7:0] part_valid,
-  input  logic [7:0] part_ready,
   output logic [127:0] part_data,
   input  logic [7:0] part_busy,
 
@@ -30,14 +29,15 @@ module top_dispatch
   output logic [8*6-1:0] desc_slice_y
 );
 
-  localparam int DEPTH = 4;
   localparam logic [8:0] LAST_BEAT = 9'd256;
 
   // PORT READY
   // The ready flop is set from the beat waiting at the port, which the source holds
   // until the transfer, so a descriptor is taken only once its partition is free and
   // the pic_start rule holds. The transfer is then the acceptance itself. Everything
-  // else sees the transfer one cycle later, from the port register.
+  // else sees the transfer one cycle later, from the port register. Once 256 beats of a
+  // CTU are in, the ready toggles every cycle until the last one, as the partition's does
+  // (PARTITION OUTPUT), and it is low for a cycle after the last beat.
   logic ready_q;
   logic ready_next;
   logic transfer;
@@ -49,8 +49,6 @@ module top_dispatch
   logic [7:0] occupied;
   logic [2:0] port_part;
   logic port_ok;
-  logic room;
-  logic [2:0] fifo_count;
 
   assign port_part = ctu_data[8:6];  // ctu_y mod 8
   // A pic_start descriptor also waits until every partition is free, so that the tag
@@ -60,15 +58,14 @@ module top_dispatch
   assign transfer = ctu_valid && ctu_ready;
   assign beats_taken = beat_index + 9'(transfer_q);
   assign beats_next = (beats_taken > LAST_BEAT) ? 9'd0 : beats_taken;
-  assign room = fifo_count + 3'(transfer_q) + 3'(ready_q) < 3'(DEPTH);
 
   always_comb begin
     if (beats_next == 9'd0) begin
-      ready_next = ctu_valid && port_ok && room;
+      ready_next = ctu_valid && port_ok;
     end else if (beats_next == LAST_BEAT) begin
-      ready_next = room && !ready_q;
+      ready_next = !ready_q;
     end else begin
-      ready_next = room;
+      ready_next = 1'b1;
     end
   end
 
@@ -107,36 +104,6 @@ module top_dispatch
       ctu_part <= 3'd0;
     end else if (desc_valid) begin
       ctu_part <= desc_part;
-    end
-  end
-
-  // BEAT FIFO
-  logic [127:0] fifo_data [DEPTH];
-  logic [2:0] fifo_part [DEPTH];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic fifo_pop;
-
-  always_ff @(posedge clk) begin
-    if (transfer_q) begin
-      fifo_data[write_pointer] <= beat_q;
-      fifo_part[write_pointer] <= desc_valid ? desc_part : ctu_part;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      fifo_count <= 3'd0;
-    end else begin
-      if (transfer_q) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (fifo_pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      fifo_count <= fifo_count + 3'(transfer_q) - 3'(fifo_pop);
     end
   end
 
@@ -192,24 +159,26 @@ module top_dispatch
   end
 
   // PARTITION OUTPUT
-  logic pin_transfer;
-
-  assign pin_transfer = |(part_valid & part_ready);
-  assign fifo_pop = (fifo_count != 3'd0) && ((part_valid == 8'd0) || pin_transfer);
-
+  // Each beat leaves one cycle after the port register, for the spine's CTU stages, which
+  // bring it to its partition two or three cycles later. Nothing holds a beat back, and
+  // the partition's ready is not read back. That ready, from free, stays high until 256
+  // beats are in and then toggles every cycle until the last one (ibc_part's CTU
+  // sequence), so the partition takes the last beat only an odd number of cycles after
+  // the 256th. The port's ready toggles in the same way before a CTU's last beat (PORT
+  // READY), and the port register, this register and the stages keep every gap between
+  // beats as it was, so the last beat meets a high ready. ibc_top asserts at each
+  // partition that no beat meets a low ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_valid <= 8'd0;
-    end else if (fifo_pop) begin
-      part_valid <= 8'd1 << fifo_part[read_pointer];
-    end else if (pin_transfer) begin
-      part_valid <= 8'd0;
+    end else begin
+      part_valid <= transfer_q ? 8'd1 << (desc_valid ? desc_part : ctu_part) : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      part_data <= fifo_data[read_pointer];
+    if (transfer_q) begin
+      part_data <= beat_q;
     end
   end
 

@@ -791,6 +791,7 @@ module ibc_tb;
       "edges": begin
         limit_ns = 400000.0;
         run_settings(5, 0, 0, 0, 1'b0);
+        ctu_last_gap = 1'b1;
         run_case("first_ctu");
         run_case("short_row");
       end

@@ -57,6 +57,18 @@ module ibc_tb_front_end (
     taken = 1'b1;
   endtask
 
+  // Valid low for exactly CYCLES rising edges before the next beat.
+  task automatic gap_cycles(input int run, input int cycles);
+    @(negedge core_clk);
+    if (epoch != run) begin
+      return;
+    end
+    ctu_valid = 1'b0;
+    repeat (cycles - 1) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   task automatic end_beats(input int run);
     @(negedge core_clk);
     if (epoch == run) begin
@@ -110,6 +122,9 @@ module ibc_tb_front_end (
       partition_change[partition] = cycle;
 
       for (int k = 0; k < 256; k++) begin
+        if (k == 255 && ctu_last_gap) begin
+          gap_cycles(run, 1 + i % 3);
+        end
         send_beat(luma_beat(i, k), run, 1'b1, taken);
         if (!taken) begin
           return;

@@ -60,6 +60,9 @@ package ibc_tb_pkg;
   int r_stall_pct = 0;
   bit interleave = 1'b0;
   int extra_done_delay = 0;
+  // A gap of 1 + (CTU index mod 3) cycles before each CTU's last beat, where the
+  // partition's ready toggles once 256 beats are in (ibc_part's CTU sequence).
+  bit ctu_last_gap = 1'b0;
 
   // RUN STATE
   int errors = 0;
