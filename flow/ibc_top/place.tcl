@@ -158,6 +158,50 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port registers: [dict size $moved] moved beside their pins"
+
+# COLUMN STAGES
+# Each broadcast stage serves the two partitions of one column (their pins are at the
+# same x, both rows facing the spine) and feeds the next column's stage a whole cycle
+# later, while its path into the partitions has 550 ps. Along the chain the wire length
+# hardly depends on where a stage lies between its neighbours, so global placement left
+# stages up to a column short of their own (read-data stage 2 at x = 508 um for pins at
+# 809 to 835 um), and the routed top missed setup by 816 ps on the hop from stage 2 to
+# stage 3 and by 627 ps into the partitions. A stage register that lies outside its
+# column's width is moved to the nearer end of it, and every stage register is held
+# while placement goes on. Dealt out over the whole width, or packed at the pins, the
+# stages crowded the global route more than placement's own choice did
+# (runs/2026-12-25-broadcast-chain.rst).
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master && [$inst getOrient] eq "R0"} {
+    dict set columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set column_edges [lsort -integer -stride 2 -index 0 $columns]
+set stage_registers 0
+set stage_moved 0
+for {set column 0} {$column < [llength $column_edges] / 2} {incr column} {
+  set x0 [expr {[lindex $column_edges [expr {2 * $column}]] + round($column_stage_margin * $units)}]
+  set x1 [expr {[lindex $column_edges [expr {2 * $column + 1}]] - round($column_stage_margin * $units)}]
+  foreach inst [$block getInsts] {
+    # Names keep the netlist's escapes (col_rd_data\[2\]...), which the match drops.
+    if {![regexp "^$column_stage_pattern\\\[$column\\\]" [string map {\\ {}} [$inst getName]]]
+        || ![is_register $inst]} {
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    set width [[$inst getMaster] getWidth]
+    if {$x < $x0 || $x + $width > $x1} {
+      set y [lindex [$inst getLocation] 1]
+      $inst setLocation [expr {min(max($x, $x0), $x1 - $width)}] $y
+      incr stage_moved
+    }
+    $inst setPlacementStatus LOCKED
+    dict set moved [$inst getName] $inst
+    incr stage_registers
+  }
+}
+puts "column stages: $stage_registers registers held, $stage_moved of them moved into their columns"
 if {$place_routability} {
   global_placement -incremental -timing_driven -routability_driven -density $place_density
 } else {

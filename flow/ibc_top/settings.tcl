@@ -43,6 +43,8 @@ set place_density 0.6
 set port_buffer_cell BUFx4_ASAP7_75t_R  ;# the smallest buffer the tool would pick is a hold buffer
 set port_register_limit 4          ;# a port that reaches more registers keeps them where they lie
 set port_register_groups {^(axi|ctu)_}   ;# ports whose registers are moved beside their pins
+set column_stage_pattern {(col_[a-z_]+|ctu_col_[a-z_]+|ctu_outer_valid)}   ;# broadcast stage registers, indexed by column
+set column_stage_margin 10.0        ;# um kept free of them at each end of a column
 # Area that timing repair may spend for 1% of the period. With the default, repair stopped
 # at -98 ps after placement with 5,600 um2 of the rows still free.
 set area_per_period 20
