@@ -237,3 +237,54 @@ not say and the RTL already did; their test is named.
        16x16 block.
      - As R3: CUs of a partition close at least 4 cycles apart.
      - Assertion in ``part_rank``, in every run
+
+Broadcast chain
+---------------
+
+The read-data and CTU broadcasts were rebuilt as chains of stages, one beside
+each column of partitions, and the dispatcher stopped reading the partitions'
+ready (Design plan, Critical paths). The change was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - A partition's ready toggles once 256 beats of a CTU are in. A last
+       beat that comes one cycle after a gap meets a low ready and is lost,
+       and the partition never finishes its load; with the ready no longer
+       read back, nothing holds the beat.
+     - The CTU port's ready toggles the same way before a CTU's last beat,
+       and the port register, the dispatcher's output register and the
+       stages keep every gap, so the last beat reaches the partition an odd
+       number of cycles after the 256th. An assertion at each partition's
+       pins checks that no beat meets a low ready.
+     - ``edges`` gaps 1 to 3 cycles before every CTU's last beat; with the
+       port's toggle removed, that run fails on the assertion
+       (runs/2026-12-25-broadcast-chain.rst)
+   * - B2
+     - low
+     - Column c now gets read data, sweep beats and the tag flush c + 1
+       cycles after the AXI master, so at a picture start a sweep beat of
+       the old picture can still be in the chain, and an outer column's
+       flush arrives a cycle after the new CTU's descriptor.
+     - None needed: at a picture start every partition is free, and a free
+       partition takes no sweep beat before it has loaded its CTU
+       (257 cycles) and fetched its decimated block, and allocates no tile
+       before refinement.
+     - ``pic_change`` passes; no run checks the exact cycle of the flush
+   * - B3
+     - medium
+     - Along a chain the wire length hardly depends on where a stage lies
+       between its neighbours, so placement left stages up to a column short
+       of their own, and the routed top missed setup by 816 ps on the hop
+       from read-data stage 2 to stage 3.
+     - The top's placement moves every stage register that lies outside its
+       column to the nearer end of it, and holds the stages there.
+     - Top route (runs/2026-12-25-broadcast-chain.rst)
