@@ -113,6 +113,13 @@ extracted despite the router's faults.
      - 11%, 45,046 tracks, 2 edges short, -888 ps
      - 11,501 at iteration 3, 24,582 at iteration 6; stopped
      - not reached
+   * - Stages held in their columns, and the result port's reset
+       synchronizer moved beside its port on the east edge (after the
+       clocks check below)
+     - -0.8 / +20.3 ps
+     - 11%, 49,575 tracks, 1 edge short, -823 ps
+     - 12,155 at iteration 3, 20,349 after 8 rounds
+     - -519.5 / -56.4 ps, TNS -472,262 ps
 
 In every routed trial most of the router's violations lie between x = 800 and
 840 um, under column 2's read-data pins (256 pins within 25 um in each row),
@@ -120,13 +127,17 @@ where the collector's registers reach into the spine: 5,270 of 7,774 with
 placement as before, 7,529 of 13,000 with the stages held in their columns.
 Keeping the rows under the pins free of cells did not lower the count. The
 router's count falls for two or three iterations and then rises again in
-every trial (7,833 to 13,000; 11,501 to 24,582), so a single count says
-little about a placement; the timing after routing differs by more than the
-noise (the stage hops).
+most trials (7,833 to 13,000; 11,501 to 24,582; 12,155 to 20,349), so a
+single count says little about a placement; the timing after routing differs
+by more than that noise (the stage hops).
 
 The flow keeps the stages held in their columns: ``make route-top``
 reproduced that trial exactly (13,000 violations, -515.1 ps setup, -31.5 ps
-hold, TNS -455,985.9 ps at SS).
+hold, TNS -455,985.9 ps at SS). Moving the result port's reset synchronizer
+as well was tried after the sign-off run below: the clock tree improved
+(-0.8 ps against -22.9 ps), but the routed layout came out worse on every
+count (20,349 violations, -56.4 ps hold, TNS -472,262 ps), so the flow does
+not move it, and the layout that sign-off judged was built again.
 
 Worst paths after routing, placement as before (layout tool, SS):
 
@@ -141,3 +152,84 @@ Worst paths after routing, placement as before (layout tool, SS):
   wires detour as the signals do.
 * ``ctu_col_data[2][19]`` into ``u_part6``: -627.4 ps, five buffers and a
   launch clock at 1,058.3 ps.
+
+The routed top of the flow
+--------------------------
+
+``make THREADS=6 route-top gds-top netlist-top equiv-top scan-shift-top
+flat-timing``:
+
+* Equivalence of the routed netlist with the RTL: PASS (eqcheck, synthesis
+  and layout steps).
+* Scan shift of the whole top: 454 chains, 199,257 scan flops, longest 446,
+  PASS. The top's own chains are 38, at most 383 flops (floorplan check).
+* Flat timing over both levels' routed netlists and parasitics (the top's an
+  estimate):
+
+  ======  =====  =========  ===========  =========
+  Corner  Mode   WNS (ps)   TNS (ps)     Hold (ps)
+  ======  =====  =========  ===========  =========
+  SS      func   -564.3     -437,010.8   -14.5
+  SS      shift  +19.4      0            -14.5
+  FF      func   +16.4      0            -48.6
+  FF      shift  +421.7     0            -52.9
+  ======  =====  =========  ===========  =========
+
+  On the old broadcast: SS func -566.1 ps, TNS -324,673.8 ps, hold -65.7 ps;
+  hold at FF -95.9 ps (func) and -138.0 ps (shift).
+
+Sign-off by parts (``signoff run signoff/ibc_top.toml -j 4 --only`` every
+check but drc, lvs and mutants, 24.6 minutes): 18 pass (lock, size,
+placement, structure, design, grid, crossings, equiv, macros, rtl,
+coverage, corners, power, bench, gatesim 22 of 22, constrained, exceptions,
+sdc), N/A rebuilt, frozen, antenna and faults. Open or failed, with the
+layout before in brackets:
+
+* slack: setup at SS -485.6 ps over 4,845 of 31,240 ends
+  (col_rd_data[2][116] to col_rd_data[3][116]) [-396.4 ps over 3,584]; at
+  TT -168.5 ps over 18 ends [-105.4 ps]; FF met; res_data output setup
+  -74.6 ps [res_valid -26.3 ps]; hold -21.2 ps at SS, -37.3 ps at TT and
+  -45.7 ps at FF, the same in shift mode (u_part2/res_data[0] to
+  result_data_stage[2][0]) [-128.1 ps]; the scan_out output hold miss is
+  gone.
+* electrical: 4,223 slew pins at SS, 382 at TT, 51 at FF, 38 to 41 load
+  pins [2,190, 377, 179; 17].
+* clocks: one port register over the bound, u_res_reset_sync.rst_n at
+  836.1 ps against a mean of 767.0 ps (69.0 ps against 47.6 ps) [203 of 596
+  over, 78.1 ps]. That synchronizer lies at x = 780 um: only the AXI and
+  CTU ports' registers are moved to their pins.
+* routing: 15,446 violations, no open net, 8,786 of them between x = 800
+  and 840 um [29,042 and one open net]. parasitics now passes (its pending
+  row goes).
+* ir: 4.84% on VDD and 4.82% on VSS against 2.4% [1.06% and 0.88%], at
+  power_mw = 713.34, the worst points at the partitions' centres (u_part3,
+  u_part1); the top's own cells see 3.1%. The rise does not come from this
+  change: the previous session's layout, rebuilt in a scratch clone from its
+  commit (c8b64bf, make route-top at 4 threads) and judged by the same check
+  (``--only ir``), reads 4.8371% and 4.8196% with 714 mW, and the same again
+  with the partition's sign-off report taken away. The previous session's run
+  of the check read 1.06% and 0.88%; its power figure was not kept, and the
+  cause of the difference was not found.
+* levels: the partition's whole run is older than the top's RTL change
+  (rtl/top_dispatch.sv, rtl/ibc_top.sv), so it no longer vouches for the
+  partition.
+* goals: ctu_lane_cycles 1,345,736 against 928,000.
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone of the commit with the column stages held in
+placement, with an empty HOME and 6 threads: 38 passed, 0 failed, 3,579 s.
+The top's route repeated the flow's (13,000 violations, -515.1 ps); the open
+steps are the listed route-drc-ibc_top, route-slack-ibc_top and flat-timing.
+The top's mutant check (signoff run --only mutants) caught 28 of 30 over all
+modules (93.3%, bar 85%) and 16 of 20 in control logic (80%, bar 70%), in
+1,422 s. Its search for equivalent survivors did not finish: the machine's
+memory limit killed its Yosys run (39.6 GB) while a layout run and a second
+top route were also running, so the six survivors are listed without that
+search: rtl/ibc_clock_gate.sv:9 (u_part4.u_dec_buf.u_gate_odd.enable stuck
+at 1), rtl/part_coarse.sv:571 (a key bit stuck at 1 in u_part5's coarse
+list), rtl/top_track.sv:135 (the row compare of sent_column inverted),
+rtl/top_fetch.sv:80 (the reset of u_fetch.write_pointer stuck inactive),
+rtl/part_fetch.sv:290 ('state == W_SCAN' stuck at 1 for item_tile_x) and
+rtl/part_refine.sv:854 ('!run_busy' stuck at 1 for active).

@@ -180,8 +180,29 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 13% of die, 177%, none short
      - 24,575
      - 1272.54 x 332.24 um
+   * - Top, read-data chain and CTU stages, placement as before
+       (2026-12-25-broadcast-chain)
+     - ibc_top
+     - routed
+     - -815.6 ps, -1,114.4 ps on the reset's recovery (extraction with
+       faults)
+     - -473,989 ps
+     - -41.9 ps
+     - 10% of die, 175%, none short
+     - 7,774
+     - 1272.54 x 332.24 um
+   * - Top, stages held in their columns (2026-12-25-broadcast-chain)
+     - ibc_top
+     - routed, GDS, sign-off by parts
+     - -515.1 ps (extraction with faults); sign-off -485.6 ps
+     - -455,986 ps
+     - -31.5 ps; sign-off -45.7 ps at FF
+     - 12% of die, 176%, none short
+     - 13,000; sign-off 15,446
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-25-gatesim-shift (the top's gate simulation from
+Other records: 2026-12-25-broadcast-chain (the broadcast chain, its checks
+and seven layout trials of the top), 2026-12-25-gatesim-shift (the top's gate simulation from
 power-up, shift-mode hold between the clocks, wire demand by register, the
 partition's sign-off on the changed RTL), 2026-12-25-signoff-pass (the
 partition's saved repair and sign-off run, the top's sign-off by parts and
