@@ -233,3 +233,26 @@ list), rtl/top_track.sv:135 (the row compare of sent_column inverted),
 rtl/top_fetch.sv:80 (the reset of u_fetch.write_pointer stuck inactive),
 rtl/part_fetch.sv:290 ('state == W_SCAN' stuck at 1 for item_tile_x) and
 rtl/part_refine.sv:854 ('!run_busy' stuck at 1 for active).
+
+The survivors, read against the bench (no new test was written for them in
+this session):
+
+* ``top_track.sv:135`` (sent_column of the other rows updated): the bench's
+  front end waits for every CTU of a picture to be done before it offers a
+  ``pic_start`` descriptor, so the port's hold of such a descriptor, which
+  sent_column decides, is never exercised. A scratch bench that offered the
+  descriptor at once in ``pic_change`` and checked the rule when it was
+  taken passed with and without the mutant (138,525 cycles both): there the
+  partitions' busy flags, not the done messages, held the descriptor. A case
+  whose last done messages come after the partitions are free would test it.
+* ``top_fetch.sv:80`` (the fetch queue's write pointer not reset): after a
+  core reset the queue then hands out the entry written some places before
+  the new one. The ``resets`` test launches the same case again after each
+  reset, so the partitions ask for the same requests in the same order and a
+  stale entry can equal the one due. A different case after the reset would
+  test it.
+* ``ibc_clock_gate.sv:9`` (a decimated-buffer SRAM's clock gate always
+  enabled): the SRAM's own enable still selects its cycles, so the mutant
+  changes power, not function, as far as the RTL shows.
+* ``part_coarse.sv:571``, ``part_fetch.sv:290`` and ``part_refine.sv:854``:
+  not read yet.
