@@ -256,3 +256,15 @@ this session):
   changes power, not function, as far as the RTL shows.
 * ``part_coarse.sv:571``, ``part_fetch.sv:290`` and ``part_refine.sv:854``:
   not read yet.
+
+The partition's whole run, again
+--------------------------------
+
+The top's sign-off ``levels`` check no longer took the partition's whole run,
+since that run predates the top's RTL change. ``signoff run
+signoff/ibc_part.toml -j 6 --record`` (75.6 minutes) on the unchanged
+partition layout: SIGNOFF PASS, 28 checks pass (slack 36 of 36, setup
++34.5 ps, hold +8.9 ps; ir; drc; lvs; gatesim 22 of 22; coverage 99.7% of
+lines, 99.0% of branches; mutants 27 of 30 over all modules, 17 of 20 in
+control). runs/signoff.csv takes the new bench figures (worst CTU 168,217
+cycles). The top's ``--only levels`` then passes.
