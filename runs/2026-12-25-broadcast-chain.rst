@@ -268,3 +268,18 @@ partition layout: SIGNOFF PASS, 28 checks pass (slack 36 of 36, setup
 lines, 99.0% of branches; mutants 27 of 30 over all modules, 17 of 20 in
 control). runs/signoff.csv takes the new bench figures (worst CTU 168,217
 cycles). The top's ``--only levels`` then passes.
+
+The top's drc and lvs checks, tried again
+-----------------------------------------
+
+Both are 'tool:' rows in signoff/pending. Each ran alone on the present
+layout, with nothing else on the machine:
+
+* ``signoff run signoff/ibc_top.toml -j 1 --only drc``: the top was cut into
+  871 windows in about 3 minutes, and 10 windows were checked in the next 12
+  minutes (about 1.2 minutes a window, 5.1 GB), which puts the whole check at
+  some 17 hours at one job. It was stopped. The two earlier runs had been
+  stopped by the memory limit after 4 windows.
+* ``signoff run signoff/ibc_top.toml -j 1 --only lvs``: sign-off's process
+  held about 7 GB for 10 minutes, grew to 43.6 GB in the next 3 and was
+  killed by the memory limit at 49.0 GB (exit 137), as in the run before.
