@@ -88,7 +88,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    * - R11
      - medium
      - A 30 um spine broke the 10 um limit on gaps between partitions.
-     - 10 um spine, die about 1,080 x 280 um.
+     - 10 um spine, die 1,272.54 x 332.24 um.
      - Floorplan check: every gap at most 10 um
    * - R12
      - medium

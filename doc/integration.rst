@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-abashiri-ibc is a hard macro of about 1,080 x 280 um with its pins on all four
+abashiri-ibc is a hard macro of 1,272.54 x 332.24 um with its pins on all four
 edges. It needs the following from the chip.
 
 Clocks and resets
@@ -32,6 +32,9 @@ Read port
 * Reads never cross a 4 KB boundary.
 * The block takes every beat as it arrives. ``axi_rready`` is low only in
   reset.
+* The sweep of the decimated plane keeps its pace at 8 lanes only for a
+  read round trip of at most 64 ``core_clk`` cycles. A longer round trip
+  slows the coarse search, by about 37,800 cycles a CTU at 100 cycles.
 
 Frame store
 -----------

@@ -318,8 +318,10 @@ An invalid word has ``vx`` = ``vy`` = 0 and ``cost`` = 65535.
 
 Within one CTU the words leave in a fixed order: for each quadrant ``q`` in
 z-order, for each of its 16x16 blocks ``b``, the four 8x8 CUs then the 16x16
-CU; after the fourth block, the 32x32 CU. A CU's four words are back to back.
-A full CTU gives 336 words, and a last-row CTU of a 2160-row picture gives 248.
+CU; after the fourth block, the 32x32 CU. A CU's four words are adjacent on
+the port, with no other word between them, although ``res_valid`` may fall
+between them. A full CTU gives 336 words, and a last-row CTU of a 2160-row
+picture gives 248.
 Words of CTUs on different partitions interleave in whole CUs; the order
 between partitions is free.
 
@@ -389,7 +391,7 @@ block drops ``cfg_ack``. ``cfg_ack`` is low while ``reg_rst_n`` is asserted.
      - 2, 3
      -
      - WO
-     - Writing 1 clears the sticky bit
+     - Writing 1 clears the sticky bit, reads as zero
 
 Other addresses read as zero and ignore writes. Reserved bits read as zero.
 ``STATUS.axi_idle`` is 1 when no read request waits at the port and no burst is
@@ -402,7 +404,9 @@ toggle handshake after another, so a write reaches the core within about
 eight ``reg_clk`` cycles, and the last write wins. Software changes
 ``PIC_SIZE``, ``SEARCH`` and ``ADDR_HI`` only while no picture is in flight.
 The status bits cross one by one through two-flop synchronizers, so bits read
-together may come from cycles up to two ``reg_clk`` cycles apart.
+together may come from cycles up to two ``reg_clk`` cycles apart. STATUS
+reads 0 while ``core_rst_n`` is asserted, once three ``reg_clk`` cycles have
+passed since the assertion.
 
 Shared resources
 ----------------
@@ -447,11 +451,13 @@ asserted.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - Every ``core_clk`` unit returns to reset: partitions, dispatcher,
-       tracker, fetch arbiter, read master and collector. Outstanding reads
-       are dropped. ``ctu_ready``, ``ctu_done_ready``, ``res_valid``,
-       ``axi_arvalid`` and ``axi_rready`` are low from the assertion until the
-       release has passed the synchronizer. The registers keep their values,
-       and the core's copy is refreshed from them within one handshake.
+       tracker, fetch arbiter, read master and collector. It also clears the
+       sticky STATUS bits. Outstanding reads are dropped. ``ctu_ready``,
+       ``ctu_done_ready``, ``res_valid``, ``axi_arvalid`` and ``axi_rready``
+       are low from the assertion until the release has passed the
+       synchronizer. The registers keep their values, and the core's copy is
+       refreshed from them within one handshake. A CTU accepted right after
+       the release is searched with the registers' values.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The registers return to their reset values and ``cfg_ack`` is low. The

@@ -211,7 +211,8 @@ Refinement slots cap the read bandwidth. At most ``SEARCH.slots`` partitions
 (default 3) refine at once, and a partition gets a slot only when every CTU
 that its CTU may reference is done: the rows from ``max(tile_y0, slice_y)`` to
 ``y - 1`` done through column ``min(x + y - ry, tile_x1)``, and row ``y`` done
-through ``x - lag``. A slot holder then never waits on another partition's
+through ``x - lag``. A CTU with empty lists also takes a slot, for its
+ranking and results. A slot holder then never waits on another partition's
 search. Without that condition three partitions could hold the slots while
 waiting for a CTU that only the fourth, slotless partition can finish.
 
@@ -235,18 +236,23 @@ cycles. We budget 58,000 at 16 lanes. Search time scales as ``16 / LANES``.
      - up to 960
    * - Coarse: 35 bands x 120 beats x 8 cycles
      - 33,600
-   * - Refinement: 16,384 at the full lane rate, refill-bound below
-     - up to 17,100
-   * - Ranking, result drain, CTU change
-     - 1,000
+   * - Refinement, first refill to last result word
+     - up to 19,250
+   * - CTU load, decimated block and phase changes
+     - up to 400
    * - Total, worst case
-     - 52,660
+     - 54,210
 
-The RTL is built with ``LANES`` = 8 (see Sizing), so every phase takes twice
-the cycles of the table: the coarse search 67,200 and refinement about
-33,600 cycles (67 cycles a block, which includes 3 cycles to load the
-reference window), about 102,800 cycles a CTU in all, or 822,400
-lane-cycles.
+The refinement and load rows are what the 16-lane RTL takes for a lone CTU
+of a 3840x2160 picture with full lists (64 candidates, 256 blocks), with reads
+answered in 20 cycles and the read port about a third busy. That CTU takes
+53,050 to 53,250 cycles in all, and its refinement 19,050 to 19,250 (about
+71 cycles a block against 67 at the full lane rate).
+
+The RTL is built with ``LANES`` = 8 (see Sizing), so the coarse search takes
+67,200 cycles and refinement about 33,600 (131 cycles a block, which includes
+3 cycles to load the reference window), about 102,800 cycles a CTU in all, or
+822,400 lane-cycles.
 
 The locked goal for the workload run is ``ctu_lane_cycles`` (a CTU's cycles
 times ``LANES``) at most 928,000, which is 58,000 cycles at 16 lanes.
@@ -298,8 +304,8 @@ the east port.
      - 7 / 10
 
 The collector serves whole CUs round-robin, so a CU that meets others at the
-port waits 4 cycles for each CU ahead of it. An assertion at each level checks
-its share.
+port waits until the CUs ahead of it have left, and the bound holds only for a
+CU alone at the port. An assertion at each level checks its share.
 
 Area
 ~~~~
