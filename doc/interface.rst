@@ -238,7 +238,9 @@ done, and no partition ever reads a tile or a sweep beat of the previous
 picture. A descriptor
 without ``pic_start`` while no picture is open is searched with nothing done, so
 it finds no vectors. A picture closes (``STATUS.pic_open`` falls and the tracker
-is cleared) when all ``W_c * R`` of its CTUs are done.
+is cleared) when all ``W_c * R`` of its CTUs are done, three cycles after the
+port takes the message that completes it. A descriptor taken in the same cycle
+as that message or in the two cycles after it is still searched in that picture.
 
 The port takes a CTU's 257 beats back to back when the partition is free, and
 ``ctu_ready`` is low for at least one cycle after the last beat of a CTU.

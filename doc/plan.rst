@@ -47,7 +47,7 @@ CTU's own 8x8 decimated block ``C`` is fetched by its partition in two beats.
   ``py``, then by column ``px``. The order of evaluation never matters.
 
 The sweep wraps from the last band to band 0 and never stops while a
-partition needs it. A band is ``2 W_c`` beats of 4 decimated columns by 8
+partition needs it. Once idle it starts again at band 0. A band is ``2 W_c`` beats of 4 decimated columns by 8
 rows; the top sends at most one beat every ``ceil(128 / LANES)`` cycles (8 at
 16 lanes). A partition joins at a band boundary and stays for ``R + 1``
 bands. The first band only fills its previous-band buffer. While beat ``k`` of
@@ -211,8 +211,9 @@ Refinement slots cap the read bandwidth. At most ``SEARCH.slots`` partitions
 (default 3) refine at once, and a partition gets a slot only when every CTU
 that its CTU may reference is done: the rows from ``max(tile_y0, slice_y)`` to
 ``y - 1`` done through column ``min(x + y - ry, tile_x1)``, and row ``y`` done
-through ``x - lag``. A CTU with empty lists also takes a slot, for its
-ranking and results. A slot holder then never waits on another partition's
+through ``x - lag``. Ready partitions are granted in turn, from the one after
+the last grant. While no picture is open a CTU is granted without waiting. A
+CTU with empty lists also takes a slot, for its ranking and results. A slot holder then never waits on another partition's
 search. Without that condition three partitions could hold the slots while
 waiting for a CTU that only the fourth, slotless partition can finish.
 

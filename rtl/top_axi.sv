@@ -248,7 +248,9 @@ module top_axi
 
   // SWEEP ISSUE
   // A burst is requested only while the FIFO has room for all of it, counting the
-  // beats still in flight, because the read channel is never stalled.
+  // beats still in flight, because the read channel is never stalled. The sweep starts
+  // again at band 0 whenever it has gone idle, so that a new picture size never meets
+  // the position of an earlier one.
   logic sweep_on;
   logic [4:0] sweep_reserved;
   logic [6:0] beats_left;
@@ -274,7 +276,10 @@ module top_axi
       sweep_on <= sweep_want != 8'd0;
       sweep_req <= sweep_on && !sweep_grant && (sweep_reserved + {1'b0, burst_m1} < 5'(SWEEP_DEPTH));
       sweep_beats_m1 <= burst_m1;
-      if (sweep_grant) begin
+      if (sweep_idle) begin
+        sweep_beat <= 7'd0;
+        sweep_band <= 6'd0;
+      end else if (sweep_grant) begin
         if (issue_wrap) begin
           sweep_beat <= 7'd0;
           sweep_band <= (sweep_band + 6'd1 >= band_count) ? 6'd0 : sweep_band + 6'd1;
@@ -400,7 +405,10 @@ module top_axi
       end else if (!pace_done) begin
         pace <= pace + 4'd1;
       end
-      if (sweep_pop) begin
+      if (sweep_idle) begin
+        out_beat <= 7'd0;
+        out_band <= 6'd0;
+      end else if (sweep_pop) begin
         if (out_beat + 7'd1 >= band_beats) begin
           out_beat <= 7'd0;
           out_band <= (out_band + 6'd1 >= band_count) ? 6'd0 : out_band + 6'd1;

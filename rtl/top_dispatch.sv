@@ -14,6 +14,7 @@ module top_dispatch
   input  logic [7:0] part_busy,
 
   input  logic pic_start_ok,
+  input  logic pic_open,
   output logic ctu_accept,
   output logic [5:0] accept_x,
   output logic [5:0] accept_y,
@@ -99,6 +100,22 @@ module top_dispatch
   assign desc_valid = transfer_q && (beat_index == 9'd0);
   assign unused_desc = ^{desc.zero, desc.mvp_y, desc.mvp_x, desc.lambda, desc.slice_x, desc.tile_y1, desc.tile_x0};
 
+  // CTU WITH NO PICTURE
+  // A descriptor without pic_start while no picture is open goes to its partition with a
+  // tile of the CTU alone, so nothing is reachable and it finds no vectors.
+  ctu_desc_t alone_desc;
+  logic alone;
+
+  assign alone = !desc.pic_start && !pic_open;
+
+  always_comb begin
+    alone_desc = desc;
+    alone_desc.tile_x0 = desc.ctu_x;
+    alone_desc.tile_x1 = desc.ctu_x;
+    alone_desc.tile_y0 = desc.ctu_y;
+    alone_desc.tile_y1 = desc.ctu_y;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctu_part <= 3'd0;
@@ -178,7 +195,7 @@ module top_dispatch
 
   always_ff @(posedge clk) begin
     if (transfer_q) begin
-      part_data <= beat_q;
+      part_data <= (desc_valid && alone) ? 128'(alone_desc) : beat_q;
     end
   end
 

@@ -20,6 +20,7 @@ module top_fetch
   input  logic [8*6-1:0] desc_slice_y,
   input  logic [MAX_CTU_ROWS*6-1:0] done_cols,
   input  logic pic_clear,
+  input  logic pic_open,
 
   input  logic [5:0] cfg_pic_width,
   input  logic [5:0] cfg_lag,
@@ -100,7 +101,8 @@ module top_fetch
 
     // Wavefront compare for the head, one cycle ahead of the grant. The compare works
     // on a registered copy of the head, so a popped head is masked for two cycles
-    // until the copy shows its successor.
+    // until the copy shows its successor. With no picture open the table is empty and
+    // every CTU still in search belongs to a picture whose CTUs are all done.
     logic copy_valid;
     logic copy_kind;
     logic [5:0] copy_x;
@@ -122,7 +124,7 @@ module top_fetch
       end else begin
         copy_valid <= (count[p] != 3'd0) && !pop[p];
         popped <= pop[p];
-        eligible[p] <= copy_valid && !pop[p] && !popped && (copy_kind || tile_done);
+        eligible[p] <= copy_valid && !pop[p] && !popped && (copy_kind || tile_done || !pic_open);
       end
     end
 
@@ -217,6 +219,8 @@ module top_fetch
   // SLOT CHECK
   // One partition at a time is checked row by row against the done columns. Every CTU
   // that its CTU may reference must be done, so a slot holder never waits on a search.
+  // While every slot is taken the scan stays at the partition after the last grant, so
+  // that the partitions are served in turn. With no picture open nothing is waited for.
   typedef enum logic [1:0] {
     CHECK_SCAN,
     CHECK_ROWS,
@@ -274,7 +278,9 @@ module top_fetch
       row_valid <= 1'b0;
       case (check_state)
         CHECK_SCAN: begin
-          if (slot_req[check_part] && !slot_grant[check_part]) begin
+          if (slots_held >= slot_limit) begin
+            check_state <= CHECK_SCAN;
+          end else if (slot_req[check_part] && !slot_grant[check_part]) begin
             check_state <= CHECK_ROWS;
           end else begin
             check_part <= check_part + 3'd1;
@@ -335,7 +341,8 @@ module top_fetch
     always_ff @(posedge clk) begin
       if (!rst_n || !slot_req[p]) begin
         slot_grant[p] <= 1'b0;
-      end else if ((check_state == CHECK_DECIDE) && (check_part == 3'(p)) && check_ok && (slots_held < slot_limit)) begin
+      end else if ((check_state == CHECK_DECIDE) && (check_part == 3'(p)) && (check_ok || !pic_open)
+                   && (slots_held < slot_limit)) begin
         slot_grant[p] <= 1'b1;
       end
     end

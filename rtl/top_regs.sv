@@ -130,22 +130,41 @@ module top_regs (
     end
   end
 
+  // REGISTER RESET IN THE CORE
+  // The register side's reset clears the sticky bits and restarts the handshake's
+  // acknowledge, but leaves the core's copy as it is.
+  logic reg_run;
+
+  ibc_sync2 u_reg_run_sync (
+    .clk(core_clk),
+    .d(reg_rst_n),
+    .q(reg_run)
+  );
+
   // SHADOW TRANSFER
   // The reg side starts a new transfer whenever the acknowledge equals the request, so
   // the core copy follows the registers and is refreshed after a reset of either side.
   // The shadow changes only together with the request toggle, and the core captures it
-  // after the toggle has passed its synchronizer.
+  // after the toggle has passed its synchronizer. A register reset restarts both toggles
+  // at 0 and keeps the shadow, so the core can only capture the values it held before.
   logic [SHADOW_BITS-1:0] shadow;
   logic request_toggle;
   logic ack_sync;
+  logic transfer_start;
+
+  assign transfer_start = ack_sync == request_toggle;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      shadow <= SHADOW_DEFAULT;
       request_toggle <= 1'b0;
-    end else if (ack_sync == request_toggle) begin
-      shadow <= {fetch_stop, pic_width, pic_height, lag, slots, addr_hi};
+    end else if (transfer_start) begin
       request_toggle <= !request_toggle;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst_n && transfer_start) begin
+      shadow <= {fetch_stop, pic_width, pic_height, lag, slots, addr_hi};
     end
   end
 
@@ -164,6 +183,8 @@ module top_regs (
     if (!core_rst_n) begin
       request_seen <= 1'b0;
       core_copy <= SHADOW_DEFAULT;
+    end else if (!reg_run) begin
+      request_seen <= 1'b0;
     end else if (request_sync != request_seen) begin
       request_seen <= request_sync;
       core_copy <= shadow;
@@ -201,8 +222,8 @@ module top_regs (
       core_clear_axi_error <= 1'b0;
     end else begin
       clear_seen <= clear_sync;
-      core_clear_done_order_error <= clear_sync[0] != clear_seen[0];
-      core_clear_axi_error <= clear_sync[1] != clear_seen[1];
+      core_clear_done_order_error <= (clear_sync[0] != clear_seen[0]) || !reg_run;
+      core_clear_axi_error <= (clear_sync[1] != clear_seen[1]) || !reg_run;
     end
   end
 

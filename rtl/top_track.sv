@@ -115,18 +115,19 @@ module top_track
   // SENT COLUMNS
   // CTUs of a row are sent in column order, so the last column sent in each row tells
   // whether every CTU sent since the picture start is done. Done messages for CTUs that
-  // were never sent count in the table but not here.
+  // were never sent count in the table but not here. A CTU taken while the picture
+  // completes belongs to it, and every CTU of that picture is done.
   logic [5:0] sent_column [MAX_CTU_ROWS];
   logic [MAX_CTU_ROWS-1:0] sent;
   logic [MAX_CTU_ROWS-1:0] row_done;
 
   for (genvar r = 0; r < MAX_CTU_ROWS; r++) begin : g_sent
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || (picture_complete && !pic_clear)) begin
         sent[r] <= 1'b0;
       end else if (ctu_accept && (accept_y == 6'(r))) begin
         sent[r] <= 1'b1;
-      end else if (table_clear) begin
+      end else if (pic_clear) begin
         sent[r] <= 1'b0;
       end
     end

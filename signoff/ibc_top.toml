@@ -145,8 +145,8 @@ reason = "asserted asynchronously, released through the two-flop reset synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_toggle", "u_regs.request_seen", "u_regs.clear_order_toggle", "u_regs.clear_axi_toggle", "u_regs.status_core"]
-reason = "request and acknowledge toggles of the configuration transfer, sticky clear toggles and independent status levels, each into its own ibc_sync2"
+from = ["u_regs.request_toggle", "u_regs.request_seen", "u_regs.clear_order_toggle", "u_regs.clear_axi_toggle", "u_regs.status_core", "u_reg_reset_sync.rst_n"]
+reason = "request and acknowledge toggles of the configuration transfer, sticky clear toggles, the register-side reset as a level into the core, and independent status levels, each into its own ibc_sync2"
 
 [[crossing]]
 scheme = "qualified"
