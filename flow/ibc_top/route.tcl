@@ -50,6 +50,11 @@ foreach spef_corner $timing_corners {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+foreach report_corner $timing_corners {
+  puts [format "corner %s worst slack max %.2f min %.2f tns max %.2f" $report_corner \
+    [worst_slack -corner $report_corner -max] [worst_slack -corner $report_corner -min] \
+    [total_negative_slack -corner $report_corner -max]]
+}
 report_design_area
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/route_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $build_dir/route_paths.rpt

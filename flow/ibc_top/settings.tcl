@@ -62,6 +62,11 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_group_by_x 1
 set synchronizer_first_stage {*sync*.meta*}   ;# first flop of ibc_sync2
 
+# TIMING CORNERS
+# The tree and routing stages repair and report setup and hold at every corner that
+# sign-off times.
+set timing_corners {SS TT FF}
+
 # CLOCK TREE
 # The platform prices clock wires at 51 ohm/um, but the tree is routed on M5 and above.
 set clock_wire_layer M5
