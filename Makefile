@@ -289,15 +289,40 @@ ir-top-bad:
 # in build/handoff/LEVEL. The partition's abstract and timing models are also committed in
 # views/ibc_part (make commit-views), and sign-off's [[rebuilt]] holds them to the built ones.
 PART_VIEWS := ibc_part.lef ibc_part_SS.lib ibc_part_TT.lib ibc_part_FF.lib
-handoff_files = build/$(1)/$(1).gds build/$(1)/final.v build/$(1)/$(1).spef \
-  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_common.sdc
-.PHONY: handoff commit-views
+handoff_files = build/$(1)/$(1).gds build/$(1)/final.v build/$(1)/$(1).spef
+
+# The constraints of each mode are written by the timer from the routed database, as
+# sign-off reads them, with every port budget resolved. Each file is then read on its own
+# from its folder with the hand-off netlist, once for each corner.
+handoff_modes := func shift
+handoff_corners := SS TT FF
+handoff_sdc = $(foreach mode,$(handoff_modes),HANDOFF_MODE=$(mode) HANDOFF_DIR=build/handoff/$(1) \
+  $(call pnr_run,$(1),flow/handoff_sdc.tcl,build/$(1)/logs/handoff_sdc_$(mode).log) &&) true
+handoff_check = $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),HANDOFF_MODE=$(mode) \
+  HANDOFF_DIR=build/handoff/$(1) FLOW_CORNER=$(corner) \
+  $(call pnr_run,$(1),flow/handoff_check.tcl,build/$(1)/logs/handoff_check_$(mode)_$(corner).log) &&)) true
+
+.PHONY: handoff handoff-sdc-bad commit-views
 handoff: gds-part gds-top netlist-part netlist-top
 	$(MAKE) views-part PART_VIEW_STAGE=route
+	rm -rf build/handoff/ibc_part build/handoff/ibc_top
 	mkdir -p build/handoff/ibc_part build/handoff/ibc_top
 	cp $(call handoff_files,ibc_part) $(addprefix build/ibc_part/,$(PART_VIEWS)) build/handoff/ibc_part/
 	cp $(call handoff_files,ibc_top) build/handoff/ibc_top/
+	$(call handoff_sdc,ibc_part)
+	$(call handoff_sdc,ibc_top)
+	$(call handoff_check,ibc_part)
+	$(call handoff_check,ibc_top)
+	grep -h '^handoff check' build/ibc_part/logs/handoff_check_*.log build/ibc_top/logs/handoff_check_*.log
 	ls -l build/handoff/ibc_part build/handoff/ibc_top
+
+# An SDC that sources a project file, names ports that the netlist lacks, leaves its clock
+# ideal and a port without a budget
+handoff-sdc-bad:
+	mkdir -p build/cases/handoff_sdc_bad
+	HANDOFF_MODE=func HANDOFF_DIR=tests/cases/handoff_sdc_bad \
+	  $(call pnr_run,handoff_case,flow/handoff_check.tcl,build/cases/handoff_sdc_bad/check.log)
+
 commit-views:
 	$(MAKE) views-part PART_VIEW_STAGE=route
 	mkdir -p views/ibc_part
