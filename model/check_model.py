@@ -57,7 +57,9 @@ def reachable(desc, width_ctus, ctu_rows, lag, rx, ry):
     return rx - x <= y - ry
 
 
-def legal(desc, cfg, c0, r0, w, h):
+def legal(desc, cfg, c0, r0, w, h, picture_open):
+    if not picture_open:
+        return False
     width = 64 * cfg.width_ctus
     if c0 < 0 or r0 < 0 or c0 + w > width or r0 + h > cfg.height_rows:
         return False
@@ -75,7 +77,7 @@ def bits(d):
 
 # PLAIN SEARCH
 
-def search_plain(desc, cfg, recon, dec, cur):
+def search_plain(desc, cfg, recon, dec, cur, picture_open=True):
     x, y = desc.ctu_x, desc.ctu_y
     width8 = 8 * cfg.width_ctus
     height8 = cfg.height_rows // 8
@@ -91,7 +93,7 @@ def search_plain(desc, cfg, recon, dec, cur):
                 for px in range(0, width8 - 7):
                     top = 8 * (py + 4 * qy)
                     bottom = 8 * (py + rows[-1]) + 7
-                    if not legal(desc, cfg, 8 * (px + 4 * qx), top, 32, bottom - top + 1):
+                    if not legal(desc, cfg, 8 * (px + 4 * qx), top, 32, bottom - top + 1, picture_open):
                         continue
                     sad = 0
                     for r in rows:
@@ -124,12 +126,12 @@ def search_plain(desc, cfg, recon, dec, cur):
                                     cx, cy = 64 * x + sx + j, 64 * y + sy + i
                                     sad += abs(cur(cx, cy) - recon(cx + vx, cy + vy))
                             block += sad
-                            offer(offered, desc, cfg, 20 + 16 * q + 4 * b + s, 8, sx, sy, vx, vy, sad)
-                        offer(offered, desc, cfg, 4 + 4 * q + b, 16, bx, by, vx, vy, block)
+                            offer(offered, desc, cfg, 20 + 16 * q + 4 * b + s, 8, sx, sy, vx, vy, sad, picture_open)
+                        offer(offered, desc, cfg, 4 + 4 * q + b, 16, bx, by, vx, vy, block, picture_open)
                         quad[(vx, vy)] = quad.get((vx, vy), 0) + block
             if 64 * y + qy + 31 < cfg.height_rows:
                 for (vx, vy), sad in quad.items():
-                    offer(offered, desc, cfg, q, 32, qx, qy, vx, vy, sad)
+                    offer(offered, desc, cfg, q, 32, qx, qy, vx, vy, sad, picture_open)
 
     words = []
     for q in range(4):
@@ -156,10 +158,10 @@ def search_plain(desc, cfg, recon, dec, cur):
     return words
 
 
-def offer(offered, desc, cfg, index, size, cx, cy, vx, vy, sad):
+def offer(offered, desc, cfg, index, size, cx, cy, vx, vy, sad, picture_open):
     if 64 * desc.ctu_y + cy + size > cfg.height_rows:
         return
-    if not legal(desc, cfg, 64 * desc.ctu_x + cx + vx, 64 * desc.ctu_y + cy + vy, size, size):
+    if not legal(desc, cfg, 64 * desc.ctu_x + cx + vx, 64 * desc.ctu_y + cy + vy, size, size, picture_open):
         return
     cost = sad + desc.lam * (bits(vx - desc.mvp_x) + bits(vy - desc.mvp_y))
     offered.setdefault(index, []).append((cost, vy, vx))
@@ -203,16 +205,19 @@ def load_case(folder):
                                     field(word, 49, 8), signed13(field(word, 57, 13)),
                                     signed13(field(word, 70, 13)))
         picture += desc.pic_start
-        ctus.append((picture, desc))
+        ctus.append((max(picture, 0), desc))
 
-    counts = [c & 0xFFFF for c in read_hex(f"{folder}/counts.hex")]
+    # bit 30 marks a CTU sent while no picture is open
+    marks = read_hex(f"{folder}/counts.hex")
+    counts = [c & 0xFFFF for c in marks]
+    closed = [bool(c >> 30 & 1) for c in marks]
     words = read_hex(f"{folder}/expect.hex")
     expected = []
     for count in counts:
         expected.append(words[:count])
         words = words[count:]
     assert len(ctus) == params[8] and sum(counts) == params[10]
-    return cfg, pictures, ctus, expected
+    return cfg, pictures, ctus, expected, closed
 
 
 def main():
@@ -224,12 +229,12 @@ def main():
 
     failures = 0
     for name in args.cases:
-        cfg, pictures, ctus, expected = load_case(f"{args.root}/{name}")
+        cfg, pictures, ctus, expected, closed = load_case(f"{args.root}/{name}")
         content_planes = [planes(p, i) for i, p in enumerate(pictures)]
         chosen = args.only if args.only else range(len(ctus))
-        for picture, desc, words in [(*ctus[n], expected[n]) for n in chosen]:
+        for picture, desc, words, shut in [(*ctus[n], expected[n], closed[n]) for n in chosen]:
             recon, dec, cur = content_planes[picture]
-            plain = search_plain(desc, cfg, recon, dec, cur)
+            plain = search_plain(desc, cfg, recon, dec, cur, picture_open=not shut)
             same = plain == words
             failures += not same
             valid = sum(1 for w in plain if (w >> 42) & 1)

@@ -20,6 +20,8 @@ KIND_ACCEPTED = 1
 KIND_RESULTS = 2
 
 DRAIN = 1 << 31
+CLOSED = 1 << 30
+GATE_SHIFT = 16
 
 
 @dataclass
@@ -37,6 +39,8 @@ class Case:
     preload_rows: int = 0
     wrong_bases: bool = False
     held_dones: dict = field(default_factory=dict)  # (x, y) of a preload: (trigger kind, trigger CTU, delay)
+    closed: set = field(default_factory=set)  # CTU lines sent while no picture is open
+    gated: set = field(default_factory=set)  # CTU lines offered once the done messages listed before them are in
 
     @property
     def rows(self):
@@ -49,12 +53,16 @@ class Case:
         self.pictures.append(m.Picture(seeds[0], seeds[1], seeds[2], RECON_BASES[index], DEC_BASES[index]))
         return index
 
-    def add_ctu(self, picture, x, y, lam=8, mvp=(0, 0), tile=None, slice_start=None):
+    def add_ctu(self, picture, x, y, lam=8, mvp=(0, 0), tile=None, slice_start=None, closed=False, gated=False):
         if tile is None:
             tile = (0, self.cfg.width_ctus - 1, 0, self.rows - 1)
         if slice_start is None:
             slice_start = (0, 0)
-        first = not any(p == picture for p, _ in self.ctus)
+        first = not closed and not any(p == picture and n not in self.closed for n, (p, _) in enumerate(self.ctus))
+        if closed:
+            self.closed.add(len(self.ctus))
+        if gated:
+            self.gated.add(len(self.ctus))
         pic = self.pictures[picture]
         desc = m.Descriptor(x, y, int(first), tile[0], tile[1], tile[2], tile[3],
                             slice_start[0], slice_start[1], lam, mvp[0], mvp[1],
@@ -371,10 +379,71 @@ def case_slot_hold():
     return case
 
 
+def case_no_picture():
+    case = Case("no_picture", m.Config(2, 64, 1), preload_rows=1)
+    picture = case.add_picture(1919)
+
+    # Its tile is the whole picture, so (0, 0) would be reachable in an open picture.
+    case.add_ctu(picture, 1, 0, lam=4, closed=True)
+    case.add_ctu(picture, 0, 0, lam=4)
+    return case
+
+
+def case_lone_tile():
+    case = Case("lone_tile", m.Config(2, 64, 1), preload_rows=1)
+    picture = case.add_picture(2020)
+    case.add_ctu(picture, 1, 0, lam=4, tile=(1, 1, 0, 0), slice_start=(1, 0), closed=True)
+    case.add_ctu(picture, 0, 0, lam=4)
+    return case
+
+
+def case_pic_close():
+    case = Case("pic_close", m.Config(2, 128, 1), preload_rows=2)
+    picture = case.add_picture(2121)
+    case.add_ctu(picture, 0, 0, lam=4)
+
+    # offered once the message that closes the picture is in, and taken three cycles later
+    case.add_ctu(picture, 1, 1, lam=4, closed=True, gated=True)
+    return case
+
+
+def case_sweep_stop():
+    case = Case("sweep_stop", m.Config(2, 512, 1), preload_rows=8)
+    picture = case.add_picture(2222)
+    case.add_ctu(picture, 0, 0, lam=4)
+    return case
+
+
+def case_sweep_restart():
+    case = Case("sweep_restart", m.Config(1, 64, 1), preload_rows=1)
+    picture = case.add_picture(2323)
+    case.add_ctu(picture, 0, 0, lam=4)
+    return case
+
+
+def case_slot_turns():
+    case = Case("slot_turns", m.Config(1, 896, 1), slots=1, preload_rows=14)
+    picture = case.add_picture(2424)
+
+    # Partitions 1, 3, 5 and 1 again, each CTU in a tile of two rows that reaches only the CTU above it
+    for y in (1, 3, 5, 9):
+        case.add_ctu(picture, 0, y, lam=6, tile=(0, 0, y - 1, y), slice_start=(0, y - 1))
+
+    # The first three CTUs have finished their coarse search before row 0 is done, and rows 2
+    # and 4 follow 40 cycles later, so partitions 3 and 5 wait side by side through each grant.
+    # A check that hands the slot to whichever ready partition it has reached, not to the next
+    # one after the last grant, gives another order only in some phases of its scan. With these
+    # sizes and the default latency of 20 it does so at the third grant.
+    case.held_dones[(0, 0)] = (KIND_NONE, 0, 3000)
+    case.held_dones[(0, 2)] = (KIND_NONE, 0, 40)
+    return case
+
+
 CASES = [case_workload, case_first_ctu, case_tile_slice, case_pic_edge, case_last_row, case_short_row,
          case_glyph, case_self_pattern, case_late_done, case_axi_fast, case_axi_slow,
          case_window_current, case_pic_change, case_tile_rows, case_coarse_rank, case_coarse_tie,
-         case_pic_hold, case_slot_hold]
+         case_pic_hold, case_slot_hold, case_no_picture, case_lone_tile, case_pic_close,
+         case_sweep_stop, case_sweep_restart, case_slot_turns]
 
 
 # CTU-DONE MESSAGES
@@ -391,57 +460,95 @@ def slot_needs(cfg, desc):
     return needs
 
 
+def segments(case):
+    """Runs of CTU lines of one picture, or of lines sent while no picture is open."""
+    runs = []
+    for n, (picture, desc) in enumerate(case.ctus):
+        closed = n in case.closed
+        if desc.pic_start or not runs or runs[-1][0] != closed:
+            runs.append((closed, []))
+        runs[-1][1].append(n)
+    return runs
+
+
+def picture_group(case, members, first):
+    need = [case.cfg.width_ctus if row < case.preload_rows else 0 for row in range(case.rows)]
+    dispatched = {}
+    for n, desc in members:
+        for ry, count in slot_needs(case.cfg, desc).items():
+            need[ry] = max(need[ry], count)
+        dispatched[(desc.ctu_x, desc.ctu_y)] = n
+        need[desc.ctu_y] = max(need[desc.ctu_y], desc.ctu_x + 1)
+
+    def fillers(row, start):
+        column = start
+        while column < need[row] and (column, row) not in dispatched:
+            yield column
+            column += 1
+
+    group = []
+    for row in range(case.rows):
+        for column in fillers(row, 0):
+            group.append([KIND_NONE, 0, case.preload_delay, column, row])
+    for n, desc in members:
+        group.append([KIND_RESULTS, n, case.result_delay, desc.ctu_x, desc.ctu_y])
+        for column in fillers(desc.ctu_y, desc.ctu_x + 1):
+            group.append([KIND_NONE, 0, case.preload_delay, column, desc.ctu_y])
+    if not first and group[0][0] == KIND_NONE:
+        group[0][0] = KIND_ACCEPTED
+        group[0][1] = members[0][0]
+    for entry in group:
+        if entry[0] == KIND_NONE and (entry[3], entry[4]) in case.held_dones:
+            entry[0:3] = case.held_dones[(entry[3], entry[4])]
+    return group
+
+
+# Lines sent with no picture open get the leading columns of their rows once their results are
+# in, so that the next pic_start descriptor can be taken. The case before must have closed its
+# picture, which leaves the tracker empty.
+def closed_group(case, members):
+    done = [0] * case.rows
+    group = []
+    for n, desc in members:
+        for column in range(done[desc.ctu_y], desc.ctu_x + 1):
+            kind = KIND_RESULTS if column == done[desc.ctu_y] else KIND_NONE
+            group.append([kind, n if kind == KIND_RESULTS else 0, case.result_delay, column, desc.ctu_y])
+        done[desc.ctu_y] = max(done[desc.ctu_y], desc.ctu_x + 1)
+    return group
+
+
 def build_done(case):
     entries = []
-    for picture in range(len(case.pictures)):
-        members = [(n, d) for n, (p, d) in enumerate(case.ctus) if p == picture]
-        need = [case.cfg.width_ctus if row < case.preload_rows else 0 for row in range(case.rows)]
-        dispatched = {}
-        for n, desc in members:
-            for ry, count in slot_needs(case.cfg, desc).items():
-                need[ry] = max(need[ry], count)
-            dispatched[(desc.ctu_x, desc.ctu_y)] = n
-            need[desc.ctu_y] = max(need[desc.ctu_y], desc.ctu_x + 1)
-
-        def fillers(row, start):
-            column = start
-            while column < need[row] and (column, row) not in dispatched:
-                yield column
-                column += 1
-
-        group = []
-        for row in range(case.rows):
-            for column in fillers(row, 0):
-                group.append([KIND_NONE, 0, case.preload_delay, column, row])
-        for n, desc in members:
-            group.append([KIND_RESULTS, n, case.result_delay, desc.ctu_x, desc.ctu_y])
-            for column in fillers(desc.ctu_y, desc.ctu_x + 1):
-                group.append([KIND_NONE, 0, case.preload_delay, column, desc.ctu_y])
-        if picture > 0 and group[0][0] == KIND_NONE:
-            group[0][0] = KIND_ACCEPTED
-            group[0][1] = members[0][0]
-        for entry in group:
-            if entry[0] == KIND_NONE and (entry[3], entry[4]) in case.held_dones:
-                entry[0:3] = case.held_dones[(entry[3], entry[4])]
-        entries.extend(group)
-    return entries
+    gates = {}
+    for index, (closed, lines) in enumerate(segments(case)):
+        members = [(n, case.ctus[n][1]) for n in lines]
+        for n in lines:
+            if n in case.gated:
+                gates[n] = len(entries)
+        entries.extend(closed_group(case, members) if closed else picture_group(case, members, index == 0))
+    return entries, gates
 
 
-def counts_words(case, words_per_ctu):
+def counts_words(case, words_per_ctu, gates):
     counts = []
     for n, (picture, desc) in enumerate(case.ctus):
         word = words_per_ctu[n]
         if desc.pic_start and picture > 0:
             word |= DRAIN
+        if n in case.closed:
+            word |= CLOSED
+        word |= gates.get(n, 0) << GATE_SHIFT
         counts.append(word)
     return counts
 
 
 def check_schedule(case, entries, counts):
-    """Play the port, partitions and done list at event level and fail on a deadlock or an order error."""
+    """Play the port, partitions, tracker and done list at event level and fail on a deadlock or an order error."""
     accepted = set()
     complete = set()
     done_cols = [0] * case.rows
+    sent = []  # descriptors accepted since the tracker was last cleared
+    picture_open = False
     next_ctu = 0
     next_done = 0
     progress = True
@@ -451,16 +558,22 @@ def check_schedule(case, entries, counts):
             picture, desc = case.ctus[next_ctu]
             busy = any(case.ctus[n][1].ctu_y % 8 == desc.ctu_y % 8 for n in accepted - complete)
             drained = not (counts[next_ctu] & DRAIN) or all(n in complete for n in range(next_ctu))
-            earlier = [case.ctus[n][1] for n in accepted if case.ctus[n][0] == picture - 1]
-            held = desc.pic_start and any(done_cols[d.ctu_y] <= d.ctu_x for d in earlier)
-            if not busy and drained and not held:
+            gated = next_done < (counts[next_ctu] >> GATE_SHIFT) & 0xFFF
+            held = desc.pic_start and any(done_cols[d.ctu_y] <= d.ctu_x for d in sent)
+            if not busy and drained and not gated and not held:
                 if desc.pic_start:
                     done_cols = [0] * case.rows
+                    sent = []
+                    picture_open = True
+                if (next_ctu in case.closed) == picture_open:
+                    raise RuntimeError(f"{case.name}: CTU line {next_ctu} is sent with the picture "
+                                       f"{'open' if picture_open else 'closed'}")
+                sent.append(desc)
                 accepted.add(next_ctu)
                 next_ctu += 1
                 progress = True
         for n in sorted(accepted - complete):
-            needs = slot_needs(case.cfg, case.ctus[n][1])
+            needs = {} if n in case.closed else slot_needs(case.cfg, case.ctus[n][1])
             if all(done_cols[row] >= count for row, count in needs.items()):
                 complete.add(n)
                 progress = True
@@ -473,6 +586,10 @@ def check_schedule(case, entries, counts):
                 done_cols[y] += 1
                 next_done += 1
                 progress = True
+                if picture_open and sum(done_cols) == case.cfg.width_ctus * case.rows:
+                    done_cols = [0] * case.rows
+                    sent = []
+                    picture_open = False
     if len(complete) != len(case.ctus) or next_done != len(entries):
         raise RuntimeError(f"{case.name}: schedule stalls at ctu {next_ctu}, done entry {next_done}")
 
@@ -501,8 +618,8 @@ def params_words(case, entries, words, rule_count):
 def model_case(case):
     contents = [m.PictureContent(case.cfg, pic, index) for index, pic in enumerate(case.pictures)]
     results = []
-    for picture, desc in case.ctus:
-        results.append(m.search_ctu(desc, case.cfg, contents[picture]))
+    for n, (picture, desc) in enumerate(case.ctus):
+        results.append(m.search_ctu(desc, case.cfg, contents[picture], picture_open=n not in case.closed))
     return results
 
 
@@ -529,7 +646,8 @@ def figures(case, results):
 
 def check_order(case):
     for picture in range(len(case.pictures)):
-        keys = [key(case.cfg, d.ctu_x, d.ctu_y) for p, d in case.ctus if p == picture]
+        keys = [key(case.cfg, d.ctu_x, d.ctu_y) for n, (p, d) in enumerate(case.ctus)
+                if p == picture and n not in case.closed]
         if keys != sorted(keys):
             raise RuntimeError(f"{case.name}: CTUs of picture {picture} not in key order")
 
@@ -580,7 +698,7 @@ def directed_checks(case, results):
         if sorted(hits) != [1] + list(range(8, 12)) + list(range(36, 52)):
             failures.append(f"copy hits {sorted(hits)}")
     if case.name == "pic_hold":
-        entries = build_done(case)
+        entries, _ = build_done(case)
         opening = next(n for n, entry in enumerate(entries) if entry[0] == KIND_ACCEPTED)
         kind, ref, delay, x, y = entries[opening - 1]
         if (kind, ref, x, y) != (KIND_RESULTS, 1, 1, 10) or delay == 0:
@@ -593,9 +711,9 @@ def generate(case, root):
     check_order(case)
     results = model_case(case)
     directed_checks(case, results)
-    entries = build_done(case)
+    entries, gates = build_done(case)
     words = [w for r in results for w in r[0]]
-    counts = counts_words(case, [len(r[0]) for r in results])
+    counts = counts_words(case, [len(r[0]) for r in results], gates)
     check_schedule(case, entries, counts)
     rules = [r for pic in case.pictures for r in pic.rules]
 

@@ -345,8 +345,12 @@ def result_words(desc, cfg, best):
     return words
 
 
-def search_ctu(desc, cfg, content):
+def search_ctu(desc, cfg, content, picture_open=True):
     lo, hi = reach_intervals(desc, cfg)
+
+    # a CTU sent while no picture is open reaches nothing
+    if not picture_open:
+        hi[:] = -1
     lists = coarse_lists(desc, cfg, content, lo, hi)
     best = refine(desc, cfg, content, lists, lo, hi)
     return result_words(desc, cfg, best), lists, best
