@@ -238,6 +238,7 @@ module ibc_tb;
     epoch++;
     u_front_end.idle();
     core_rst_n = 1'b0;
+    held_dec_base = '0;
   endtask
 
   task automatic pulse_core_reset();

@@ -116,6 +116,25 @@ module ibc_tb_frame_store (
     return data;
   endfunction
 
+  // SWEEP PLANE
+  // A sweep burst must lie in bands 0 to R - 1 and words 0 to 2 W_c - 1 of the decimated plane
+  // whose base the block took from the last pic_start descriptor.
+  function automatic void check_sweep(input logic [39:0] address, input int length);
+    logic [39:0] base;
+    longint offset;
+    int band;
+    int word;
+    base = {8'(addr_hi), held_dec_base};
+    offset = longint'(address) - longint'(base);
+    band = offset < 0 ? -1 : int'(offset >> 12);
+    word = int'((offset >> 5) & 127);
+    sweep_address = address;
+    sweep_beats = length + 1;
+    check(band >= 0 && band < ctu_rows && word + length + 1 <= 2 * pic_width,
+          $sformatf("sweep AR %010h, %0d beats: band %0d words %0d to %0d, outside the plane at %010h of %0d bands of %0d words",
+                    address, length + 1, band, word, word + length, base, ctu_rows, 2 * pic_width));
+  endfunction
+
   // REQUEST CHECKS
   task automatic accept_request(input logic [39:0] address, input int id, input int length);
     burst_t burst;
@@ -139,6 +158,10 @@ module ibc_tb_frame_store (
     check(length <= 15, $sformatf("AR %010h length %0d beats", address, length + 1));
     check(address[4:0] == 5'd0, $sformatf("AR %010h not 32-byte aligned", address));
     check(int'(address[11:0]) + 32 * (length + 1) <= 4096, $sformatf("AR %010h, %0d beats, crosses 4 KB", address, length + 1));
+
+    if (!probe_mode && id == 8) begin
+      check_sweep(address, length);
+    end
 
     if (probe_mode) begin
       if (!probe_seen) begin

@@ -122,6 +122,7 @@ module ibc_tb_front_end (
       if (descriptor[12]) begin
         check_pic_start(i);
         current_picture = ctu_picture[i];
+        held_dec_base = {descriptor[122:103], 12'h000};
         clear_tracker();
       end
       partition = int'(descriptor[11:6]) % 8;
@@ -144,6 +145,9 @@ module ibc_tb_front_end (
   // Sends only the descriptor and luma of one CTU line, outside the tracked case state.
   task automatic send_single(input int index, input int run, output bit taken);
     send_beat(ctu_desc[index], run, 1'b0, taken);
+    if (taken && ctu_desc[index][12]) begin
+      held_dec_base = {ctu_desc[index][122:103], 12'h000};
+    end
     for (int k = 0; k < 256 && taken; k++) begin
       send_beat(luma_beat(index, k), run, 1'b0, taken);
     end

@@ -87,6 +87,7 @@ package ibc_tb_pkg;
 
   // TRACKER MIRROR
   int current_picture = -1;
+  logic [31:0] held_dec_base = '0;  // from the last pic_start descriptor, zero after a core reset
   int done_cols [MAX_ROWS];
   int partition_ctu [8];  // ctu.hex line held by each partition, -1 when free
   longint partition_change [8];
@@ -101,6 +102,8 @@ package ibc_tb_pkg;
   logic [39:0] probe_address = '0;
   bit probe_seen = 1'b0;
   bit inject_error = 1'b0;
+  logic [39:0] sweep_address = '0;  // last sweep request
+  int sweep_beats = 0;
 
   // MESSAGES
   // Only the first messages are printed, so that a stuck signal cannot flood the log.
