@@ -263,6 +263,9 @@ module ibc_tb;
     offset = real'(1 + random_below(9));
     #(offset);
     reg_rst_n = 1'b0;
+    sticky_done_order = 1'b0;
+    sticky_axi_error = 1'b0;
+    sticky_change = cycle;
     reg_cycles(REG_RESET_CYCLES);
     #(offset);
     reg_rst_n = 1'b1;
@@ -693,6 +696,22 @@ module ibc_tb;
     u_reg_port.write_register(REG_CTRL, 32'd0);
     check_status("idle, fetch_stop cleared");
 
+    // register reset with both sticky bits set, no STATUS_CLEAR since power-up
+    start_case("sweep_restart", ok);
+    if (!ok) begin
+      return;
+    end
+    inject_error = 1'b1;
+    finish_case();
+    check(!inject_error, "no read beat to carry the injected error");
+    send_order_error();
+    sticky_axi_error = 1'b1;
+    core_cycles(int'(STABLE_CYCLES));
+    check_status("both sticky bits set");
+    pulse_reg_reset();
+    core_cycles(int'(STABLE_CYCLES));
+    check_status("sticky bits after a register reset");
+
     // status while a case runs, with a read error injected
     start_case(name, ok);
     if (!ok) begin
@@ -715,22 +734,32 @@ module ibc_tb;
     finish_case();
 
     // a done message out of order is ignored and flagged
-    begin
-      bit taken;
-      int run;
-      run = epoch;
-      u_front_end.send_done(done_cols[0] > 0 ? 0 : 1, 0, run, 1'b0, taken);
-      check(taken, "out-of-order done message not taken");
-      sticky_done_order = 1'b1;
-      sticky_change = cycle;
-      core_cycles(int'(STABLE_CYCLES));
-      check_status("done message out of order");
-      u_reg_port.write_register(REG_STATUS_CLEAR, 32'h0000_0004);
-      sticky_done_order = 1'b0;
-      sticky_change = cycle;
-      core_cycles(int'(STABLE_CYCLES));
-      check_status("order error cleared");
-    end
+    send_order_error();
+    core_cycles(int'(STABLE_CYCLES));
+    check_status("done message out of order");
+    u_reg_port.write_register(REG_STATUS_CLEAR, 32'h0000_0004);
+    sticky_done_order = 1'b0;
+    sticky_change = cycle;
+    core_cycles(int'(STABLE_CYCLES));
+    check_status("order error cleared");
+
+    // register reset after one STATUS_CLEAR write of the bit
+    send_order_error();
+    core_cycles(int'(STABLE_CYCLES));
+    check_status("done message out of order again");
+    pulse_reg_reset();
+    core_cycles(int'(STABLE_CYCLES));
+    check_status("order error after STATUS_CLEAR and a register reset");
+  endtask
+
+  task automatic send_order_error();
+    bit taken;
+    int run;
+    run = epoch;
+    u_front_end.send_done(done_cols[0] > 0 ? 0 : 1, 0, run, 1'b0, taken);
+    check(taken, "out-of-order done message not taken");
+    sticky_done_order = 1'b1;
+    sticky_change = cycle;
   endtask
 
   task automatic run_settings(input int ctu_stall, input int res_stall, input int ar_stall, input int r_stall,
