@@ -665,7 +665,54 @@ module ibc_tb;
         u_reg_port.write_register(REG_ADDR_HI, 32'(addr_hi));
       end
     end
+    test_held_copy();
     probe_mode = 1'b0;
+  endtask
+
+  // While reg_rst_n is held the core keeps its copy, so a CTU whose reads wait on fetch_stop gets no
+  // read. The copy handshake runs on from the release of a register reset, so a first reset sets
+  // its phase, and the second one is asserted in eight successive reg_clk cycles, more than one
+  // round trip of the handshake.
+  task automatic test_held_copy();
+    int run;
+    bit taken;
+    for (int step = 0; step < 8; step++) begin
+      real offset;
+      pulse_reg_reset();
+      u_reg_port.write_register(REG_PIC_SIZE, pic_size_value());
+      u_reg_port.write_register(REG_SEARCH, search_value());
+      u_reg_port.write_register(REG_ADDR_HI, 32'(addr_hi));
+      u_reg_port.write_register(REG_CTRL, 32'd1);
+      probe_seen = 1'b0;
+      epoch++;
+      run = epoch;
+      taken = 1'b0;
+      fork
+        u_front_end.send_single(0, run, taken);
+      join_none
+      reg_cycles(60 + step);
+      check(taken && !probe_seen, $sformatf("held copy step %0d: CTU taken %0d, read %010h with fetch_stop set",
+                                            step, taken, probe_address));
+
+      // reset held for 40 cycles
+      offset = real'(1 + random_below(9));
+      #(offset);
+      reg_rst_n = 1'b0;
+      reg_cycles(40);
+      check(!probe_seen, $sformatf("held copy step %0d: read %010h while reg_rst_n was held, so the core took a new CTRL",
+                                   step, probe_address));
+      #(offset);
+      reg_rst_n = 1'b1;
+
+      // then the copy takes the reset values and the reads leave
+      reg_cycles(24);
+      check(probe_seen, $sformatf("held copy step %0d: no read 24 cycles after reg_rst_n, fetch_stop still set in the core",
+                                  step));
+      pulse_core_reset();
+    end
+    u_reg_port.write_register(REG_PIC_SIZE, pic_size_value());
+    u_reg_port.write_register(REG_SEARCH, search_value());
+    u_reg_port.write_register(REG_ADDR_HI, 32'(addr_hi));
   endtask
 
   task automatic test_registers(input string name);
