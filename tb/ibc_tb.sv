@@ -809,6 +809,28 @@ module ibc_tb;
     sticky_change = cycle;
   endtask
 
+  // A smaller picture after one whose sweep stopped away from band 0, so that its first sweep
+  // reads show where the sweep starts. The frame store checks every sweep read.
+  task automatic test_sweep_restart();
+    int band;
+    int word;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      run_case("sweep_stop");
+      word = int'(sweep_address[11:5]) + sweep_beats;
+      band = int'((sweep_address - {8'(addr_hi), held_dec_base}) >> 12);
+      if (word >= 2 * pic_width) begin
+        word = 0;
+        band = (band + 1) % ctu_rows;
+      end
+      $display("sweep_stop: the sweep stopped at band %0d word %0d", band, word);
+      if (band != 0 || word >= 2) begin
+        break;
+      end
+    end
+    check(band != 0 || word >= 2, "sweep_stop: the sweep stopped in band 0 three times, so sweep_restart shows nothing");
+    run_case("sweep_restart");
+  endtask
+
   task automatic run_settings(input int ctu_stall, input int res_stall, input int ar_stall, input int r_stall,
                               input bit interleaved);
     ctu_stall_pct = ctu_stall;
@@ -908,6 +930,7 @@ module ibc_tb;
         run_settings(5, 10, 0, 0, 1'b1);
         run_case("pic_change");
         run_case("pic_hold");
+        test_sweep_restart();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
