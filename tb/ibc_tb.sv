@@ -7,6 +7,7 @@ module ibc_tb;
   localparam int LANES = ibc_pkg::LANES;
   localparam longint STABLE_CYCLES = 300;  // status bits are judged only when steady this long
   localparam longint STALL_CYCLES = 200000;  // no handshake anywhere for this long is a hang
+  localparam longint NO_PICTURE_STALL = 20000;
 
   // CLOCKS
   real core_period = 0.952;
@@ -53,7 +54,6 @@ module ibc_tb;
   bit sticky_done_order = 1'b0;
   bit sticky_axi_error = 1'b0;
   longint sticky_change = 0;
-  longint picture_change = 0;
   longint last_progress = 0;
   longint progress_mark = 0;
 
@@ -417,10 +417,12 @@ module ibc_tb;
     launch();
   endtask
 
-  task automatic finish_case();
+  // Returns finished 0 when nothing moved for stall_limit cycles.
+  task automatic finish_case_within(input longint stall_limit, output bit finished);
+    finished = 1'b0;
     while (ctus_complete < ctu_count || dones_sent < done_count) begin
       @(posedge core_clk);
-      if (cycle - last_progress > STALL_CYCLES) begin
+      if (cycle - last_progress > stall_limit) begin
         fail($sformatf("case %s timed out: %0d of %0d CTUs complete, %0d of %0d words, %0d of %0d done messages",
                        case_name, ctus_complete, ctu_count, words_received, word_count, dones_sent, done_count));
         for (int i = 0; i < ctu_count; i++) begin
@@ -438,6 +440,12 @@ module ibc_tb;
     check(words_received > 0, $sformatf("case %s: no result words", case_name));
     $display("case %s: %0d words, %0d mismatches, %0d cycles from the first descriptor to the last word",
              case_name, words_received, mismatches, case_span());
+    finished = 1'b1;
+  endtask
+
+  task automatic finish_case();
+    bit finished;
+    finish_case_within(STALL_CYCLES, finished);
   endtask
 
   task automatic run_case(input string name);
@@ -809,6 +817,43 @@ module ibc_tb;
     sticky_change = cycle;
   endtask
 
+  // CTUs sent while no picture is open find nothing and leave their partition free. Each case
+  // ends with no picture open, and short_row closes its picture before the first of them. The
+  // CTU of pic_close is taken in the first cycle in which its picture counts as closed.
+  task automatic test_no_picture();
+    string names [3] = '{"no_picture", "lone_tile", "pic_close"};
+    run_settings(0, 0, 0, 0, 1'b0);
+    check_status("no picture open before no_picture");
+    foreach (names[n]) begin
+      bit ok;
+      bit finished;
+      start_case(names[n], ok);
+      if (!ok) begin
+        return;
+      end
+      if (names[n] == "pic_close") begin
+        while (!accepted[1] && cycle - last_progress < NO_PICTURE_STALL) begin
+          @(posedge core_clk);
+        end
+        $display("pic_close: CTU (1,1) taken %0d cycles after the message that closed the picture",
+                 accept_cycle[1] - close_cycle);
+        check(accepted[1] && accept_cycle[1] - close_cycle == 3,
+              "pic_close: CTU (1,1) not taken 3 cycles after the message that closed the picture");
+      end
+      finish_case_within(NO_PICTURE_STALL, finished);
+      if (!finished) begin
+        fail($sformatf("case %s: a CTU sent with no picture open hangs its partition", names[n]));
+
+        // a core reset frees the partition, and a small picture restores the bases and closes again
+        pulse_core_reset();
+        run_case("sweep_restart");
+        continue;
+      end
+      core_cycles(int'(STABLE_CYCLES));
+      check_status({names[n], " finished"});
+    end
+  endtask
+
   // A smaller picture after one whose sweep stopped away from band 0, so that its first sweep
   // reads show where the sweep starts. The frame store checks every sweep read.
   task automatic test_sweep_restart();
@@ -893,6 +938,7 @@ module ibc_tb;
         ctu_last_gap = 1'b1;
         run_case("first_ctu");
         run_case("short_row");
+        test_no_picture();
       end
       "borders": begin
         limit_ns = 400000.0;

@@ -77,14 +77,14 @@ module ibc_tb_front_end (
   endtask
 
   // A pic_start descriptor may be taken only once every CTU sent since the previous one has had
-  // its done message.
+  // its done message. A picture that has closed has had all of them.
   function automatic void check_pic_start(input int index);
     for (int n = 0; n < index; n++) begin
       int x;
       int y;
       x = int'(ctu_desc[n][5:0]);
       y = int'(ctu_desc[n][11:6]);
-      if (accepted[n] && ctu_picture[n] == current_picture) begin
+      if (tracked[n]) begin
         check(done_cols[y] > x, $sformatf("case %s: pic_start CTU %0d,%0d taken before the done message of CTU %0d,%0d",
                                           case_name, ctu_desc[index][5:0], ctu_desc[index][11:6], x, y));
       end
@@ -110,6 +110,19 @@ module ibc_tb_front_end (
         end
       end
 
+      // Done gate. It opens at the rising edge after the one that took the last message it waits
+      // for, whatever the order of the processes there, so the descriptor is taken three cycles
+      // after that message.
+      if (dones_taken < int'(counts[i][27:16])) begin
+        end_beats(run);
+      end
+      while (counts[i][27:16] != 0 && (dones_taken < int'(counts[i][27:16]) || done_cycle >= cycle)) begin
+        @(posedge core_clk);
+        if (epoch != run) begin
+          return;
+        end
+      end
+
       send_beat(descriptor, run, i != 0, taken);
       if (!taken) begin
         return;
@@ -123,8 +136,10 @@ module ibc_tb_front_end (
         check_pic_start(i);
         current_picture = ctu_picture[i];
         held_dec_base = {descriptor[122:103], 12'h000};
+        picture_change = cycle;
         clear_tracker();
       end
+      tracked[i] = 1'b1;
       partition = int'(descriptor[11:6]) % 8;
       partition_ctu[partition] = i;
       partition_change[partition] = cycle;
@@ -171,6 +186,8 @@ module ibc_tb_front_end (
       end
     end while (!ctu_done_ready);
     taken = 1'b1;
+    dones_taken++;
+    done_cycle = cycle;
 
     // valid stays high only when the next message follows at once
     if (!hold) begin
@@ -180,6 +197,16 @@ module ibc_tb_front_end (
       end
     end
   endtask
+
+  // The picture closes when every one of its CTUs is done.
+  function automatic bit picture_done();
+    int total;
+    total = 0;
+    for (int r = 0; r < ctu_rows && r < MAX_ROWS; r++) begin
+      total += done_cols[r];
+    end
+    return total == pic_width * ctu_rows;
+  endfunction
 
   // True when done entry n can go out in the cycle after the one before it.
   function automatic bit follows(input int n);
@@ -253,6 +280,12 @@ module ibc_tb_front_end (
         done_cols[y]++;
       end else begin
         fail($sformatf("case %s: done entry %0d (%0d,%0d) is out of column order", case_name, n, x, y));
+      end
+      if (current_picture >= 0 && picture_done()) begin
+        current_picture = -1;
+        picture_change = cycle;
+        close_cycle = done_cycle;
+        clear_tracker();
       end
     end
   endtask

@@ -78,16 +78,21 @@ package ibc_tb_pkg;
   longint accept_cycle [MAX_CTUS];
   longint complete_cycle [MAX_CTUS];
   int received [MAX_CTUS];
+  bit tracked [MAX_CTUS];  // accepted since the tracker was last cleared
   int ctus_accepted = 0;
   int ctus_complete = 0;
   int dones_sent = 0;
+  int dones_taken = 0;  // counted at the rising edge of the handshake
+  longint done_cycle = 0;  // of the last done message
   int done_next = 0;  // done.hex entry being worked on
   int words_received = 0;
   int mismatches = 0;
 
   // TRACKER MIRROR
-  int current_picture = -1;
+  int current_picture = -1;  // -1 while no picture is open
   logic [31:0] held_dec_base = '0;  // from the last pic_start descriptor, zero after a core reset
+  longint picture_change = 0;
+  longint close_cycle = 0;  // done message that closed the last picture
   int done_cols [MAX_ROWS];
   int partition_ctu [8];  // ctu.hex line held by each partition, -1 when free
   longint partition_change [8];
@@ -308,6 +313,9 @@ package ibc_tb_pkg;
     for (int r = 0; r < MAX_ROWS; r++) begin
       done_cols[r] = 0;
     end
+    for (int i = 0; i < MAX_CTUS; i++) begin
+      tracked[i] = 1'b0;
+    end
   endfunction
 
   function automatic void clear_case_state();
@@ -325,6 +333,7 @@ package ibc_tb_pkg;
     ctus_accepted = 0;
     ctus_complete = 0;
     dones_sent = 0;
+    dones_taken = 0;
     done_next = 0;
     words_received = 0;
     current_picture = -1;
