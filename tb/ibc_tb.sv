@@ -876,6 +876,34 @@ module ibc_tb;
     run_case("sweep_restart");
   endtask
 
+  // One refinement slot for partitions 1, 3, 5 and 1 again. Each grant must go to the next waiting
+  // partition after the last one granted, so the CTUs refill first in the order they were sent.
+  // The core reset before the case takes the sweep back to band 0, so that the case runs the same
+  // course whatever ran before it. The order is settled by the third grant, and the case stops
+  // there, since every refinement costs some 10,000 cycles.
+  task automatic test_slot_turns();
+    bit ok;
+    string order;
+    bit in_order;
+    pulse_core_reset();
+    start_case("slot_turns", ok);
+    if (!ok) begin
+      return;
+    end
+    while (refill_order.size() < 3 && cycle - last_progress < STALL_CYCLES) begin
+      @(posedge core_clk);
+    end
+    order = "";
+    in_order = refill_order.size() == 3;
+    foreach (refill_order[n]) begin
+      order = $sformatf("%s %0d", order, ctu_desc[refill_order[n]][11:6]);
+      in_order &= refill_order[n] == n;
+    end
+    $display("slot_turns: first refills by CTU row:%s", order);
+    check(in_order, $sformatf("slot_turns: first refills by CTU row%s, expected 1 3 5", order));
+    pulse_core_reset();
+  endtask
+
   task automatic run_settings(input int ctu_stall, input int res_stall, input int ar_stall, input int r_stall,
                               input bit interleaved);
     ctu_stall_pct = ctu_stall;
@@ -965,6 +993,7 @@ module ibc_tb;
         extra_done_delay = 500;
         run_case("late_done");
         run_case("slot_hold");
+        test_slot_turns();
       end
       "axi_latency": begin
         limit_ns = 400000.0;

@@ -199,6 +199,10 @@ module ibc_tb_frame_store (
           if (holder < 0) begin
             fail($sformatf("refill AR %010h id %0d from a partition without a CTU", address, id));
           end else begin
+            if (!refilled[holder]) begin
+              refilled[holder] = 1'b1;
+              refill_order.push_back(holder);
+            end
             check(reachable(ctu_desc[holder], tx, ty), $sformatf("refill AR id %0d for tile %0d,%0d unreachable from CTU %0d,%0d",
                                                                  id, tx, ty, ctu_desc[holder][5:0], ctu_desc[holder][11:6]));
           end

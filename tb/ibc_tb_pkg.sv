@@ -79,6 +79,8 @@ package ibc_tb_pkg;
   longint complete_cycle [MAX_CTUS];
   int received [MAX_CTUS];
   bit tracked [MAX_CTUS];  // accepted since the tracker was last cleared
+  bit refilled [MAX_CTUS];
+  int refill_order [$];  // ctu.hex lines in the order of their first refill
   int ctus_accepted = 0;
   int ctus_complete = 0;
   int dones_sent = 0;
@@ -325,7 +327,9 @@ package ibc_tb_pkg;
       accept_cycle[i] = 0;
       complete_cycle[i] = 0;
       received[i] = 0;
+      refilled[i] = 1'b0;
     end
+    refill_order.delete();
     for (int p = 0; p < 8; p++) begin
       partition_ctu[p] = -1;
       partition_change[p] = cycle;
