@@ -14,9 +14,26 @@ global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+foreach report_corner $timing_corners {
+  puts [format "global route corner %s worst slack max %.2f min %.2f" $report_corner \
+    [worst_slack -corner $report_corner -max] [worst_slack -corner $report_corner -min]]
+}
 
-# No repair on these routes. On overflowing routes setup and hold repair added some
-# thousands of buffers, and the incremental route after them multiplied the overflow.
+# HOLD REPAIR ON THE GLOBAL ROUTE
+# Routed wires shift the tree's skews, so hold is repaired again at every corner on the
+# global route's parasitics, and the new buffers are routed incrementally. The repair
+# wins back the setup slack that its buffers take, but no setup repair of its own runs
+# here, since on this route's detours it added thousands of buffers.
+set cells_before [llength [get_cells *]]
+global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin $hold_margin
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "hold repair added [expr {[llength [get_cells *]] - $cells_before}] cells"
+foreach report_corner $timing_corners {
+  puts [format "global route corner %s after hold repair worst slack max %.2f min %.2f" $report_corner \
+    [worst_slack -corner $report_corner -max] [worst_slack -corner $report_corner -min]]
+}
 
 # ANTENNAS
 check_antennas
