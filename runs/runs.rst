@@ -219,8 +219,28 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 14% of die, 185%, 693 edges short
      - 41,148
      - 1272.54 x 332.24 um
+   * - Top at three corners, no repair in the route stage (2026-12-26-top-corners)
+     - ibc_top
+     - routed
+     - -561.6 ps SS, -102.0 TT, +71.0 FF (extraction with faults)
+     - -354,193 ps
+     - -25.2 ps SS, -50.7 TT, -67.5 FF
+     - 10% of die, 173%, no edge short
+     - 4,566
+     - 1272.54 x 332.24 um
+   * - Top at three corners, hold repair on the global route (2026-12-26-top-corners)
+     - ibc_top
+     - routed
+     - -555.8 ps SS, -192.8 TT, -31.8 FF (extraction with faults); sign-off -538.5 ps
+     - -436,617 ps
+     - +32.3 ps SS, +22.6 TT, +7.6 FF; sign-off -45.0 ps FF
+     - 12% of die, 181%, no edge short
+     - 3,360; sign-off 4,264
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-25-top-route-trials (five layout trials at the top
+Other records: 2026-12-26-top-corners (the top's repair and reports at every
+corner, hold repair on the global route, sign-off by parts), 2026-12-26-port-faults (four faults at the block's ports, their
+mends and bench cases), 2026-12-25-top-route-trials (five layout trials at the top
 after the broadcast chain, and where the chain's time goes), 2026-12-25-top-ir (why sign-off's drop at the top reads
 4.84%, and the top's own analysis with the partitions' current drawn along
 their straps, 1.19%), 2026-12-25-broadcast-chain (the broadcast chain, its checks
