@@ -133,3 +133,11 @@ hold -95.1 ps; FF func WNS -31.8 ps, hold +3.0 ps; FF shift hold -194.0 ps
 [-52.9 ps], from ``scan_in[45]`` into partition 0, whose clock arrives behind
 that slow second tree level. The route stage's hold repair times the
 functional mode only.
+
+The top's own drop analysis (``make ir-top``) on this layout, with this run's
+per-instance power and the partition's recorded 85.6 mW drawn along its
+straps: 1.23% on VDD and 1.12% on VSS against 2.4%; with the partition's own
+run, 1.50% and 1.38% against 3% (``make ir-sum``). The partition's whole
+sign-off run on this build: SIGNOFF PASS, 29 checks (setup +34.5 ps, ir
+0.27% on VSS, coverage 99.7% and 99.0%, mutants 27 of 30 and 17 of 20), and
+the top's levels check then passes.
