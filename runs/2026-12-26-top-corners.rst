@@ -141,3 +141,7 @@ run, 1.50% and 1.38% against 3% (``make ir-sum``). The partition's whole
 sign-off run on this build: SIGNOFF PASS, 29 checks (setup +34.5 ps, ir
 0.27% on VSS, coverage 99.7% and 99.0%, mutants 27 of 30 and 17 of 20), and
 the top's levels check then passes.
+
+``make handoff`` on this build writes both levels' hand-off folders, and
+each of the four written SDC files reads on its own from its folder at SS,
+TT and FF (12 of 12 checks, about 1 s each).
