@@ -103,3 +103,11 @@ Weaknesses
   case sends one right after a core reset.
 * The new cases add about 64,000 simulated cycles to the bench (1,575,842 to
   1,639,881, about 4%).
+
+The top's mutant check, run alone on the mended RTL with the new cases
+(``signoff run signoff/ibc_top.toml -j 4 --only mutants``, 43 minutes):
+28 of 30 over all modules (93.3%) and 17 of 20 in control (85%). The five
+survivors (``ibc_top.sv:373``, ``ibc_clock_gate.sv:9``, ``top_fetch.sv:81``,
+``part_fetch.sv:290``, ``part_refine.sv:854``) are the five read earlier as
+unable to change an output (``runs/2026-12-25-mutant-survivors.rst``), at
+lines moved by the mends.
