@@ -10,7 +10,27 @@ source $::env(PNR_HOOKS)/repair_price.tcl
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
+
+# CLOCK NETS FIRST
+# The spine's horizontal tracks are full from x = 400 to 800 um, and routed with the rest
+# a clock trunk went round by the die's north edge (645 um of wire for a 241 um span, about
+# 600 ps of skew). The clock nets are routed alone first, and the other nets then route
+# incrementally around them.
+set block [ord::get_db_block]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {CLOCK POWER GROUND} && ![$net isSpecial]} {
+    $net setSpecial
+    lappend held_nets $net
+  }
+}
+global_route -allow_congestion
+global_route -start_incremental -allow_congestion
+foreach net $held_nets {
+  $net clearSpecial
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion.rpt
+puts "clock nets routed first, then [llength $held_nets] other nets"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
