@@ -237,8 +237,18 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 12% of die, 181%, no edge short
      - 3,360; sign-off 4,264
      - 1272.54 x 332.24 um
+   * - Top, clock nets routed first (2026-12-26-clock-first)
+     - ibc_top
+     - routed
+     - -474.9 ps SS, -62.1 TT, +125.5 FF (extraction with faults); sign-off -473.1 ps
+     - -392,753 ps
+     - -17.9 ps SS, -2.9 TT, +2.7 FF; sign-off -9.2 ps SS
+     - 18% of die, 179%, no edge short
+     - 1,301; sign-off 1,152
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-26-top-corners (the top's repair and reports at every
+Other records: 2026-12-26-clock-first (the top's clock trunk, trials on its
+route, and the route with the clock nets first), 2026-12-26-top-corners (the top's repair and reports at every
 corner, hold repair on the global route, sign-off by parts), 2026-12-26-port-faults (four faults at the block's ports, their
 mends and bench cases), 2026-12-25-top-route-trials (five layout trials at the top
 after the broadcast chain, and where the chain's time goes), 2026-12-25-top-ir (why sign-off's drop at the top reads
