@@ -115,7 +115,10 @@ registers, ``u_dispatch.beat_q[80]`` (-17.9 ps) and ``beat_q[112]``
 
 The build's route was copied from the trial's folder, whose stage script
 equals the committed one, and the stage's content stamp was written for
-it; the GDS and the routed netlist were then made by ``make``.
+it; the GDS and the routed netlist were then made by ``make``. CI's steps,
+run in a fresh clone with an empty HOME at 6 threads, routed the top again
+from the sources in 4,619 s with other runs beside it, and wrote the same
+routed DEF and router report byte for byte.
 
 Sign-off by parts
 -----------------
@@ -191,3 +194,34 @@ chains (199,259 flops). Flat timing still fails, by less:
    * - FF shift hold
      - -194.0 ps
      - -14.5 ps (output ``scan_out[37]``)
+
+'tool:' rows tried again
+------------------------
+
+* drc, on this layout, ``--only drc -j 5`` beside other runs: it finished
+  in 154 minutes on 871 of the die's 4,352 windows (the deck's sample) and
+  found 257 markers in 9 judged rules (116 M4.S.2, 76 M6.S.2, 32
+  V6.S.1-2-3, 12 M5.S.2, 8 M7.S.2, 7 V5, 3 V4, 2 M4.W.5, 1 M2.S.6); 911,234
+  markers of 16 rules that stock blocks also break are not judged. 202 of
+  the 257 lie at x = 600 to 616 um in the spine, with the router's own
+  violations. The row is no longer a 'tool:' row: the check runs, and the
+  route fails it.
+* lvs, on the layout before this route, with the address space held to
+  38 GB: five of its six items pass in 15 minutes (``gds/wires``,
+  ``gds/cells``, ``wells``, ``devices``, ``ports``), then its trace of
+  metal to the pins stops with a MemoryError on an array of 197 million
+  contacts, so opens and shorts are not judged. It stays a 'tool:' row.
+* ir, after the partition's whole run: 4.84% on VDD and 4.82% on VSS on
+  both layouts, as on the one before; it still draws each partition's
+  current at its straps' centre line, and stays a 'tool:' row.
+
+Not done
+--------
+
+* The route stage repairs nothing after routing, so the hold misses at the
+  two CTU input registers, the slew pins and the output and recovery misses
+  stay.
+* The five register-port inputs without a buffer: the placement's
+  port-buffer command left them out, and why was not traced.
+* No whole top sign-off run, so no record row; the partition was not run
+  again (its whole run on this build gave SIGNOFF PASS, 29 checks).
