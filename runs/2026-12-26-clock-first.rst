@@ -215,6 +215,18 @@ chains (199,259 flops). Flat timing still fails, by less:
   both layouts, as on the one before; it still draws each partition's
   current at its straps' centre line, and stays a 'tool:' row.
 
+CI run
+------
+
+``.ci/run`` in a fresh clone of the route change, with an empty HOME at 6
+threads and beside the drc run: every step passed or was listed but the
+top's mutant step, which was stopped at its start when free memory fell
+under 4 GB beside the drc run. Run again alone afterwards with CI's own
+command and time limit, it caught 28 of 30 over all modules and 17 of 20
+in control (2,281 s), with the five survivors of
+``runs/2026-12-25-mutant-survivors.rst``. The top's route stage took
+4,619 s of its 7,200.
+
 Not done
 --------
 
