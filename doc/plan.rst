@@ -238,17 +238,17 @@ cycles. We budget 58,000 at 16 lanes. Search time scales as ``16 / LANES``.
    * - Coarse: 35 bands x 120 beats x 8 cycles
      - 33,600
    * - Refinement, first refill to last result word
-     - up to 19,250
+     - up to 19,500
    * - CTU load, decimated block and phase changes
      - up to 400
    * - Total, worst case
-     - 54,210
+     - 54,460
 
 The refinement and load rows are what the 16-lane RTL takes for a lone CTU
 of a 3840x2160 picture with full lists (64 candidates, 256 blocks), with reads
 answered in 20 cycles and the read port about a third busy. That CTU takes
-53,050 to 53,250 cycles in all, and its refinement 19,050 to 19,250 (about
-71 cycles a block against 67 at the full lane rate).
+about 52,950 to 53,350 cycles in all, and its refinement 18,950 to 19,350
+(about 71 cycles a block against 67 at the full lane rate).
 
 The RTL is built with ``LANES`` = 8 (see Sizing), so the coarse search takes
 67,200 cycles and refinement about 33,600 (131 cycles a block, which includes
