@@ -111,9 +111,10 @@ views-part: $(PART_VIEW_STAGE)-part
 $(eval $(call layout_stage,floorplan,ibc_top,top,$(floorplan_steps),synth-top views-part,$(call TOP_STAMP,synth) $(call PART_STAMP,views)))
 $(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan) tools/hooks/repair_price.tcl))
 $(eval $(call layout_stage,cts,ibc_top,top,$(cts_steps),place-top,$(call TOP_STAMP,place) tools/hooks/repair_price.tcl))
-# The top's route has no ECO step while the router leaves thousands of violations.
-top_route_steps := route
-$(eval $(call layout_stage,route,ibc_top,top,$(top_route_steps),cts-top,$(call TOP_STAMP,cts) tools/hooks/repair_price.tcl tools/hooks/extract_with_faults.tcl))
+# The top's ECO after the router changes cells' flavors in place and routes only hold
+# buffers, since the router leaves violations in the spine.
+top_route_steps := route route_eco
+$(eval $(call layout_stage,route,ibc_top,top,$(top_route_steps),cts-top,$(call TOP_STAMP,cts) flow/upsize.tcl tools/hooks/repair_price.tcl tools/hooks/extract_with_faults.tcl))
 
 # WIRE DEMAND
 # Horizontal wire demand of the top after its clock tree, by the unit or partition pin

@@ -325,6 +325,33 @@ report_checks -path_delay max -fields {fanout cap slew} >> $build_dir/place_path
 
 # REPAIR TIMING
 repair_timing -setup -setup_margin $setup_margin
+
+# INPUTS LEFT WITHOUT A BUFFER
+# The port buffer command leaves out an input that placement's repairs had already given a
+# buffer, and the repairs may take that buffer out again: five register-port inputs
+# (cfg_wdata[16] to [19] and [23]) then reached a gate directly. Every input that still
+# reaches a gate other than a buffer gets its own buffer now, held like the others.
+set guarded 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" \
+      || [$bterm getName] in [concat $clock_pins [list $scan_enable_port]]} {
+    continue
+  }
+  set gate_loads 0
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      incr gate_loads
+    }
+  }
+  if {$gate_loads > 0} {
+    set sta_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    set_dont_touch [insert_buffer -net $sta_net -buffer_cell $port_buffer_cell -buffer_name input_guard]
+    incr guarded
+  }
+}
+puts "inputs given a buffer after the repairs: $guarded"
 detailed_placement
 check_placement
 

@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 source [file dirname [info script]]/../common.tcl
 open_stage cts 1 $timing_corners
 source $::env(PNR_HOOKS)/repair_price.tcl
+source $flow_dir/upsize.tcl
 
 # GLOBAL ROUTE
 # The spine's buses ask for more horizontal tracks than the spine and the reserved bands
@@ -39,14 +40,34 @@ foreach report_corner $timing_corners {
     [worst_slack -corner $report_corner -max] [worst_slack -corner $report_corner -min]]
 }
 
-# HOLD REPAIR ON THE GLOBAL ROUTE
-# Routed wires shift the tree's skews, so hold is repaired again at every corner on the
-# global route's parasitics, and the new buffers are routed incrementally. The repair
-# wins back the setup slack that its buffers take, but no setup repair of its own runs
-# here, since on this route's detours it added thousands of buffers.
+# REPEATERS AND HOLD ON THE GLOBAL ROUTE
+# The late hops' weak repeaters are made stronger in place, and then the other cells of
+# the paths that still miss take a faster flavor or size (flow/upsize.tcl), on the global
+# route's parasitics. Routed wires shift the tree's skews, so hold is then repaired
+# again at every corner, with the resized cells held, so that the repair adds its own
+# buffers where a hop is now too fast rather than weakening them again. The rows are
+# legalized and the changed nets routed incrementally. The layout tool's own setup repair
+# does not run here: on this route's detours it added thousands of buffers, and on the
+# routed top it changed nothing (runs/2026-12-27-repeaters.rst).
 set cells_before [llength [get_cells *]]
 global_route -start_incremental -allow_congestion
+set stronger [upsize_late_repeaters $repeater_corner $repeater_rounds]
+puts "repeaters made stronger: [llength $stronger]"
+set resized [upsize_late_gates $repeater_corner $gate_rounds]
+puts "gates and registers resized: [llength $resized]"
+lappend stronger {*}$resized
+foreach report_corner $timing_corners {
+  puts [format "global route corner %s after repeaters worst slack max %.2f min %.2f" $report_corner \
+    [worst_slack -corner $report_corner -max] [worst_slack -corner $report_corner -min]]
+}
+foreach inst $stronger {
+  $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $stronger {
+  $inst setDoNotTouch 0
+}
+detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "hold repair added [expr {[llength [get_cells *]] - $cells_before}] cells"

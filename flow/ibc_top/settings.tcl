@@ -76,6 +76,9 @@ set clock_max_skew 30              ;# ps
 set clock_max_slew 50              ;# ps at SS; sign-off holds clock pins to 60 at TT
 set hold_margin 8                  ;# ps, for the loss of hold slack under flat timing
 set setup_margin 0
+set repeater_corner SS             ;# late hops' repeaters are judged at this corner on the global route
+set repeater_rounds 4              ;# rounds of flow/upsize.tcl, each on the paths then the worst
+set gate_rounds 3                  ;# rounds for the other cells of paths that still miss
 
 # ROUTING
 set min_routing_layer M2
