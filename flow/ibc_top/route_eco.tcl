@@ -16,7 +16,7 @@ source $flow_dir/upsize.tcl
 # of new cells are routed on fresh guides. The layout tool's own repair after routing
 # declines on this route, whose router leaves violations in the spine.
 # The extraction is written out and read back for each corner, as the route stage does:
-# read straight from the extraction the timer left the corners without routed wires.
+# timed straight after the extraction, the top read +77.5 ps at SS against -474.9 ps.
 proc read_extraction {path} {
   global platform_dir
   source $::env(PNR_HOOKS)/extract_with_faults.tcl
