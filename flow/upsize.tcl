@@ -166,3 +166,95 @@ proc upsize_late_gates {corner rounds {flavor_only 0}} {
   }
   return [dict values $changed]
 }
+
+# CLOCKS OF LATE PORT REGISTERS
+# Sign-off holds every port register's clock within 5% of the period of their mean. The
+# result port's registers sit behind one leaf whose arrival came out about 55 ps after
+# the mean on the routed top. hasten_late_port_clocks LIMIT SKIP: the registers that a port
+# reaches, or that drive a port, through at most four cells (the ports in SKIP left out)
+# are timed at their clock pins (the latest arrival over the loaded corners); for each that
+# is more than LIMIT after the mean of its clock's port registers, the buffer that drives
+# its clock pin and the one before it take the low threshold flavor, whose layout is the
+# same. Times are in the constraints' unit (ps). Returns the changed buffers.
+proc port_neighbours {net input depth} {
+  set found {}
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return $found
+  }
+  foreach other [$net getITerms] {
+    if {($input && ![$other isInputSignal]) || (!$input && ![$other isOutputSignal])} {
+      continue
+    }
+    set inst [$other getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock] && [[$inst getMaster] getMTermCount] <= 8} {
+      foreach next [$inst getITerms] {
+        if {($input && [$next isOutputSignal]) || (!$input && [$next isInputSignal])} {
+          lappend found {*}[port_neighbours [$next getNet] $input [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc hasten_late_port_clocks {limit skip} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $skip || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach inst [port_neighbours [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 4] {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  # Arrivals and their mean are taken for each clock apart, as sign-off takes them.
+  set arrivals [dict create]
+  set by_clock [dict create]
+  dict for {name inst} $registers {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    dict set arrivals $name [list [get_property [lindex $clocks 0] name] $arrival]
+    dict lappend by_clock [get_property [lindex $clocks 0] name] $arrival
+  }
+  set means [dict create]
+  dict for {clock values} $by_clock {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set changed [dict create]
+  dict for {name timing} $arrivals {
+    lassign $timing clock arrival
+    if {$arrival - [dict get $means $clock] <= $limit} {
+      continue
+    }
+    set term [[dict get $registers $name] findITerm CLK]
+    for {set level 0} {$level < 2} {incr level} {
+      set net [$term getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || $driver eq ""} {
+        break
+      }
+      set buffer [$driver getInst]
+      set faster [$db findMaster [regsub {_R$} [[$buffer getMaster] getName] _L]]
+      if {$faster ne "NULL" && $faster ne [$buffer getMaster]} {
+        $buffer swapMaster $faster
+        dict set changed [$buffer getName] $buffer
+      }
+      set term [$buffer findITerm A]
+      if {$term eq "NULL"} {
+        break
+      }
+    }
+  }
+  dict for {clock mean} $means {
+    puts [format "port registers of %s: %d, clock mean %.1f ps" $clock [llength [dict get $by_clock $clock]] $mean]
+  }
+  puts "[dict size $changed] clock buffers took the low threshold flavor"
+  return [dict values $changed]
+}

@@ -38,7 +38,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental -allow_congestion
+
+# CLOCKS OF LATE PORT REGISTERS
+# The result port's registers behind one branch of the tree came out 55 ps after the mean
+# of the port registers at SS (sign-off's bound is 47.6 ps), which also cost their output
+# setup; that branch's buffers take the low threshold flavor in place.
+set hastened [hasten_late_port_clocks $port_clock_limit [concat $clock_pins [list $scan_enable_port]]]
 set stronger [upsize_late_gates $repeater_corner $gate_rounds 1]
+lappend stronger {*}$hastened
 foreach report_corner $timing_corners {
   puts [format "ECO corner %s after resizing worst slack max %.2f min %.2f tns max %.2f" $report_corner \
     [worst_slack -corner $report_corner -max] [worst_slack -corner $report_corner -min] \

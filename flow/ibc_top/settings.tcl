@@ -79,6 +79,7 @@ set setup_margin 0
 set repeater_corner SS             ;# late hops' repeaters are judged at this corner on the global route
 set repeater_rounds 4              ;# rounds of flow/upsize.tcl, each on the paths then the worst
 set gate_rounds 3                  ;# rounds for the other cells of paths that still miss
+set port_clock_limit 38            ;# ps after the port registers' mean clock at which the ECO hastens a branch
 
 # ROUTING
 set min_routing_layer M2
