@@ -246,8 +246,18 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 18% of die, 179%, no edge short
      - 1,301; sign-off 1,152
      - 1272.54 x 332.24 um
+   * - Top, stronger repeaters and a flavor ECO (2026-12-27-repeaters)
+     - ibc_top
+     - routed
+     - -301.0 ps SS, +48.9 TT, +116.6 FF (extraction with faults); sign-off -291.9 ps
+     - -35,843 ps
+     - +24.1 ps SS, +16.7 TT, +0.1 FF; sign-off +1.4 ps FF
+     - 18% of die, 178%, no edge short
+     - 2,640; sign-off 3,013
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-26-clock-first (the top's clock trunk, trials on its
+Other records: 2026-12-27-repeaters (the top's weak repeaters, resizing on the
+global route and the flavor ECO after the router), 2026-12-26-clock-first (the top's clock trunk, trials on its
 route, and the route with the clock nets first), 2026-12-26-top-corners (the top's repair and reports at every
 corner, hold repair on the global route, sign-off by parts), 2026-12-26-port-faults (four faults at the block's ports, their
 mends and bench cases), 2026-12-25-top-route-trials (five layout trials at the top
