@@ -212,7 +212,8 @@ drc and lvs, on this layout (50 minutes, beside other runs): 20 pass, among
 them clocks (port registers' spread 28.7 ps against 47.6 ps), gatesim
 (22 of 22), equiv, structure, crossings, sdc, constrained, exceptions,
 corners, power, bench and coverage. parasitics finds no fault (no open
-net) and failed only on its pending row, which is removed.
+net) and failed only on its pending row; with the row removed,
+``--only lock,parasitics`` passes both (parasitics 3 of 3, 631 s).
 
 .. list-table::
    :header-rows: 1
@@ -327,13 +328,25 @@ Own checks on this layout
   started by mistake and stopped had overwritten; the routed database, DEF
   and parasitics were not touched by it.
 
+lvs tried again
+---------------
+
+``signoff run signoff/ibc_top.toml -j 1 --only lvs``, its address space
+held to 38 GB, on this layout: it ran to its end in 1,297 s, where the runs
+on the previous layouts stopped with a MemoryError in its trace of metal to
+the pins or were killed by the memory limit. 6 of its 7 items pass (gds
+wires and cells, wells, devices, ports, and opens: none of 61,843 nets
+open); shorts fails with 202 shorts between nets (for example ``net109497``
+to ``scan_in[272]``), against 547 shorts in the router's own report. The
+``ibc_top:lvs`` row is now a miss of the route, not a 'tool:' row.
+
 Not done
 --------
 
 * Sign-off's drc check was started on the first form of the ECO and
-  stopped when the ECO changed; it was not run on this layout. lvs and the
-  top's mutant check were not run (lvs stays a 'tool:' row; the RTL and
-  bench are unchanged since the mutant check's last run).
+  stopped when the ECO changed; it was not run on this layout. The top's
+  mutant check was not run (the RTL and bench are unchanged since its last
+  run).
 * No whole top sign-off run and no record row.
 * The router's violations rose from 1,301 to 2,640 with the larger cells
   and the hold buffers; nothing was done for them.
