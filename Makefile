@@ -254,6 +254,24 @@ flat-timing-bad:
 	python3 tests/cases/flat_timing_bad/make_case.py build/cases/flat_timing_bad
 	python3 flow/flat_timing_summary.py build/cases/flat_timing_bad
 
+# METAL SPACING
+# Every gap on each metal against the kit's least spacing, at long and short edges and
+# corners, over each level's whole GDS (sign-off's drc reads windows of the top, and its
+# deck measures some gaps only between long edges)
+spacing_layers_part := M1,M2,M3,M4,M5,M6
+spacing_layers_top := M1,M2,M3,M4,M5,M6,M7,M8,M9
+spacing_run = mkdir -p build/spacing && python3 flow/check_spacing.py $(1) --layers $(2) --threads $(THREADS) \
+  --markers build/spacing/$(3).txt
+spacing-part: gds-part
+	$(call spacing_run,build/ibc_part/ibc_part.gds,$(spacing_layers_part),ibc_part)
+spacing-top: gds-top
+	$(call spacing_run,build/ibc_top/ibc_top.gds,$(spacing_layers_top),ibc_top)
+spacing-bad:
+	mkdir -p build/cases/spacing_bad
+	python3 tests/cases/spacing_bad/make_case.py build/cases/spacing_bad/spacing_bad.gds
+	$(call spacing_run,build/cases/spacing_bad/spacing_bad.gds,$(spacing_layers_top),spacing_bad)
+.PHONY: spacing-part spacing-top spacing-bad
+
 # IR SUM
 # Each rail's static drop at the partition, from its whole sign-off run, and at the top,
 # from the top's own analysis (sign-off's draws each partition's current at its centre line)
