@@ -56,7 +56,9 @@ synth-part: platform
 	$(call stage,build/ibc_part/synth.sha256,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),SYNTH_PART_COMMAND)
 
 # The partitions are black boxes at the top, timed by the partition's slow view once it exists.
-synth-top: platform
+# The top's synthesis times the partitions by their slow timing model, so the partition's
+# views come first.
+synth-top: platform views-part
 	$(call stage,build/ibc_top/synth.sha256,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP) $(PART_SLOW_VIEW),SYNTH_TOP_COMMAND)
 
 # LAYOUT
@@ -73,7 +75,7 @@ PART_VIEW_STAGE ?= route
 step_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 step_scripts = $(foreach step,$(2),$(call step_script,$(1),$(step)))
 layout_inputs = $(call step_scripts,$(1),$(2)) flow/common.tcl flow/platform.tcl flow/$(1)/settings.tcl \
-  $(wildcard flow/scan_stitch.tcl flow/row_end_keepout.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
+  $(wildcard flow/scan_stitch.tcl flow/row_end_keepout.tcl flow/port_registers.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
 layout_command = mkdir -p build/$(1)/logs && export SDC_FILE=constraints/$(1)_func.sdc && \
   $(foreach step,$(2),$(call pnr_run,$(1),$(call step_script,$(1),$(step)),build/$(1)/logs/$(step).log) &&) true
 

@@ -352,10 +352,15 @@ Floorplan
   channel holds the rotation into the lanes. The CTU and decimated-buffer
   SRAMs sit at the ends of that band. Lanes, ranking and control sit between
   the macros and the pins.
-* The band of the partition nearest the spine, a third of its height,
-  carries no partition M6 wire except power straps. The top uses these bands
-  for the read-data broadcast and the result buses. A band is 51.75 um high,
-  808 M6 tracks, of which the partition's straps leave about 600 free.
+* The band of the partition nearest the spine, half of its height (the
+  requirements ask a third of the M6 tracks), carries no partition M6 wire
+  except power straps. The top uses these bands for the read-data broadcast
+  and the result buses. A band is 77.76 um high, about 1,215 M6 tracks, of
+  which the partition's straps leave about 900 free. With a third, the
+  buses' crossing of column 1 overflowed the spine and both bands
+  (runs/2026-12-28-reserved-band.rst).
+* The partition's result registers stand beside their pins, so that their
+  outputs keep most of the budget the top leaves them.
 * Top: 1272.54 x 332.24 um. Two rows of four partitions with 10 um channels.
   The upper row is mirrored (MX), so both rows face a 10 um horizontal spine
   that holds the top logic. The channels hold cells within 90 um of the

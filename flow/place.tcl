@@ -9,6 +9,16 @@ if {$place_routability} {
   global_placement -timing_driven -density $place_density
 }
 
+# OUTPUT REGISTERS
+# The outputs that output_register_ports matches leave the block about a third of the
+# cycle after the clock (the rest is the top's), so their registers are put beside the
+# pins, and the long wire lies before the register, with a whole cycle, rather than after
+# it. Placed where their inputs pull them, the result registers lay 220 um from their pins.
+if {[info exists output_register_ports]} {
+  source $flow_dir/port_registers.tcl
+  puts "output registers: [move_output_registers $output_register_ports] moved beside their pins"
+}
+
 # SCAN STITCH
 source $flow_dir/scan_stitch.tcl
 

@@ -33,7 +33,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # RESERVED M6 BAND
-# The third of the height next to the spine carries the top's broadcast and result buses,
+# The half of the height next to the spine carries the top's broadcast and result buses,
 # so it is closed to the partition's own M6 signal wires. The grid treats any obstruction
 # as a cut in its straps, so the band is closed only once the straps are in.
 set block [ord::get_db_block]

@@ -34,9 +34,12 @@ set pin_groups_left {ctu busy cfg scan}
 set pin_groups_right {fr rd res}
 
 # RESERVED BAND
-# The third of the height next to the spine carries the top's broadcast and result buses.
+# The half of the height next to the spine carries the top's broadcast and result buses,
+# which the requirements ask a third of the M6 tracks for. With a third, the top's buses
+# where they cross column 1 overflowed the spine and both bands, and the top's router left
+# thousands of violations there (runs/2026-12-28-reserved-band.rst).
 set reserved_layer M6
-set reserved_fraction 0.3333
+set reserved_fraction 0.5
 
 # POWER GRID
 set rail_layers {M1 M2}
@@ -50,6 +53,7 @@ set row_end_keepout 1              ;# no cell between a row end and its first st
 
 # PLACEMENT
 set place_density 0.6
+set output_register_ports {^res_(data|valid)}   ;# outputs whose registers are put beside their pins
 set port_buffer_cell BUFx2_ASAP7_75t_R  ;# the smallest buffer the tool would pick is a hold buffer
 set place_routability 1           ;# the lane adder trees crowd M2 and M3 and detour at global route
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* SDF* ICG*}

@@ -61,54 +61,7 @@ foreach inst [$block getInsts] {
     set spine_high [expr {min($spine_high, [[$inst getBBox] yMin])}]
   }
 }
-proc is_register {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
-}
-proc is_gate {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && ![is_register $inst] && [$master getMTermCount] <= 6}]
-}
-# Registers that drive the net, through at most DEPTH gates
-proc drivers_of {net depth} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[is_register $inst]} {
-      lappend found $inst
-    } elseif {$depth > 0 && [is_gate $inst]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend found {*}[drivers_of [$input getNet] [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-# Registers whose data input the net reaches, through at most DEPTH gates
-proc loads_of {net depth} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[is_register $inst]} {
-      if {[[$term getMTerm] getName] eq "D"} {
-        lappend found $inst
-      }
-    } elseif {$depth > 0 && [is_gate $inst]} {
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend found {*}[loads_of [$output getNet] [expr {$depth - 1}]]
-      }
-    }
-  }
-  return $found
-}
+source $flow_dir/port_registers.tcl
 set moved {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
