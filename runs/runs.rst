@@ -255,8 +255,63 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 18% of die, 178%, no edge short
      - 2,640; sign-off 3,013
      - 1272.54 x 332.24 um
+   * - Top, the marked nets routed again (2026-12-28-reserved-band)
+     - ibc_top
+     - routed
+     - -352.7 ps SS, +37.0 TT, +127.8 FF (extraction with faults)
+     - -42,131 ps
+     - -2.8 ps SS, -8.5 TT, -12.5 FF
+     - -
+     - 3,136
+     - 1272.54 x 332.24 um
+   * - Top, the marked nets outside x = 585 to 625 um routed again (2026-12-28-reserved-band)
+     - ibc_top
+     - routed
+     - -295.7 ps SS, +49.3 TT, +116.1 FF (extraction with faults)
+     - -36,474 ps
+     - +27.8 ps SS, +17.2 TT, +0.4 FF
+     - -
+     - 3,631
+     - 1272.54 x 332.24 um
+   * - Partition, reserved band half its height (2026-12-28-reserved-band)
+     - ibc_part
+     - routed
+     - -15.5 ps SS
+     - -49.2 ps
+     - +9.7 ps
+     - -
+     - 0
+     - 308.12 x 155.25 um
+   * - Top on that partition (2026-12-28-reserved-band)
+     - ibc_top
+     - routed
+     - -285.0 ps SS, -3.8 TT, +142.0 FF (extraction with faults)
+     - -48,371 ps
+     - +20.0 ps SS, +12.8 TT, -0.7 FF
+     - 4,763 tracks over
+     - 44
+     - 1272.54 x 332.24 um
+   * - Partition, result registers beside their pins (2026-12-28-reserved-band)
+     - ibc_part
+     - routed
+     - +22.6 ps SS; sign-off slack passes
+     - 0
+     - +8.1 ps
+     - -
+     - 0
+     - 308.12 x 155.25 um
+   * - Top on that partition (2026-12-28-reserved-band)
+     - ibc_top
+     - routed
+     - -254.8 ps SS, +19.9 TT, +112.8 FF (extraction with faults); sign-off -245.3 ps
+     - -32,913 ps
+     - +26.8 ps SS, +15.5 TT, +4.5 FF; sign-off hold passes
+     - 17% of die, 177%, no edge short
+     - 15; sign-off routing passes
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-27-repeaters (the top's weak repeaters, resizing on the
+Other records: 2026-12-28-reserved-band (the top's metal spacing faults, the whole-die spacing
+check, marker ECO trials, the partitions' reserved band and result registers), 2026-12-27-repeaters (the top's weak repeaters, resizing on the
 global route and the flavor ECO after the router), 2026-12-26-clock-first (the top's clock trunk, trials on its
 route, and the route with the clock nets first), 2026-12-26-top-corners (the top's repair and reports at every
 corner, hold repair on the global route, sign-off by parts), 2026-12-26-port-faults (four faults at the block's ports, their
