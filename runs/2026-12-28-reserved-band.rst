@@ -151,7 +151,15 @@ The ir check now reads 0.82% on VDD and on VSS against the top's 2.4%
 share (4.84% before), and routing finds no rule violation; both pending
 rows are removed. A second run (``--only lock,equiv,rtl,crossings,rebuilt,
 frozen,goals,faults``) passes equiv (6 of 6), rtl (6 of 6) and crossings
-(7 of 7) on the new top netlist; goals stays open on its pending row. Not
-run on this layout: drc, lvs, mutants, bench and coverage (the RTL and
+(7 of 7) on the new top netlist; goals stays open on its pending row. A
+third (``--only lock,gatesim``) passes gatesim, 22 of 22. Not run on this
+layout: drc, lvs, mutants, bench and coverage (the RTL and
 bench are unchanged), nor the project's flat timing, scan shift and
 equivalence runs.
+
+Partition, ``signoff run signoff/ibc_part.toml -j 3 --record`` on the new
+partition: when this record was written (2 h 40 min into the run) 25 checks
+had passed, among them slack (36 of 36), electrical, ir (0.17% on VDD, 0.18% on VSS),
+lvs (7 of 7), routing, equiv, rtl, crossings, macros, clocks, bench and
+coverage, and none had failed; gatesim, drc and mutants had not reported.
+The partition is therefore not signed off again on this layout.
