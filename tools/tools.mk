@@ -19,6 +19,10 @@ synth_run = SYNTH_TOP=$(2) SYNTH_OUT=build/$(1) SYNTH_FILES="$(3)" SYNTH_SDC=$(4
 # Cell count, area and estimated slack from the synthesis log
 synth_summary = grep -E '^Note: \[FLOW-040\]' build/$(1)/synth.log || true
 
+# synth_block_check LEVEL, TOP, BLOCK, COUNT: the block's instances in the top's cell
+# table, with the area of its timing view
+synth_block_check = python3 tools/check_block_area.py build/$(1)/synth.log --top $(2) --block $(3) --count $(4)
+
 # LAYOUT
 # Steps that use the layout tool's own commands live in hooks, which the flow sources.
 export PNR_HOOKS := $(CURDIR)/tools/hooks
