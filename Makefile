@@ -45,21 +45,30 @@ PLATFORM_STAMP := build/platform/asap7.sha256
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 PART_SDC := constraints/ibc_part_func.sdc constraints/ibc_part_common.sdc $(SIGNOFF_SDC)
 TOP_SDC := constraints/ibc_top_func.sdc constraints/ibc_top_common.sdc $(SIGNOFF_SDC)
-PART_SLOW_VIEW := $(wildcard build/ibc_part/ibc_part_SS.lib)
+PART_SLOW_VIEW := build/ibc_part/ibc_part_SS.lib
 
 export SYNTH_PART_COMMAND = $(call synth_run,ibc_part,ibc_part,$(PART_FILES),constraints/ibc_part_func.sdc,,) && $(call synth_summary,ibc_part)
-export SYNTH_TOP_COMMAND = $(call synth_run,ibc_top,ibc_top,$(TOP_FILES),constraints/ibc_top_func.sdc,ibc_part,$(PART_SLOW_VIEW)) && $(call synth_summary,ibc_top)
+export SYNTH_TOP_COMMAND = $(call synth_run,ibc_top,ibc_top,$(TOP_FILES),constraints/ibc_top_func.sdc,ibc_part,$(PART_SLOW_VIEW)) \
+  && $(call synth_summary,ibc_top) && $(call synth_block_check,ibc_top,ibc_top,ibc_part,8)
 
 synth: synth-part synth-top
 
 synth-part: platform
 	$(call stage,build/ibc_part/synth.sha256,$(PART_FILES) $(PART_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP),SYNTH_PART_COMMAND)
 
-# The partitions are black boxes at the top, timed by the partition's slow view once it exists.
-# The top's synthesis times the partitions by their slow timing model, so the partition's
-# views come first.
+# The partitions are black boxes at the top, timed and sized by the partition's slow view,
+# so its views come first. The view is named by its path, not by a wildcard, which make
+# would expand before views-part has written the file.
 synth-top: platform views-part
 	$(call stage,build/ibc_top/synth.sha256,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(PLATFORM_STAMP) $(PART_SLOW_VIEW),SYNTH_TOP_COMMAND)
+
+# The top synthesized without the partition's view, as a clean checkout once did, must fail
+# the check of the partitions' area.
+.PHONY: synth-blackbox-bad
+synth-blackbox-bad: platform
+	mkdir -p build/cases/synth_blackbox
+	$(call synth_run,cases/synth_blackbox,ibc_top,$(TOP_FILES),constraints/ibc_top_func.sdc,ibc_part,)
+	$(call synth_block_check,cases/synth_blackbox,ibc_top,ibc_part,8)
 
 # LAYOUT
 # Each stage runs its steps in order, one layout session a step. A step's script is
