@@ -266,12 +266,12 @@ flat-timing-bad:
 	python3 flow/flat_timing_summary.py build/cases/flat_timing_bad
 
 # METAL SPACING
-# Every gap on each metal against the kit's least spacing, at long and short edges and
-# corners, over each level's whole GDS (sign-off's drc reads windows of the top, and its
-# deck measures some gaps only between long edges)
+# Every gap on each metal against the manual's spacing rules, the longer ones at short
+# edges included, over each level's whole GDS (sign-off's drc reads windows of the top, and
+# its deck measures the rules at short edges only where no edge of the other class touches)
 spacing_layers_part := M1,M2,M3,M4,M5,M6
 spacing_layers_top := M1,M2,M3,M4,M5,M6,M7,M8,M9
-spacing_run = mkdir -p build/spacing && python3 flow/check_spacing.py $(1) --layers $(2) --threads $(THREADS) \
+spacing_run = mkdir -p build/spacing && python3 flow/check_spacing.py $(1) --layers $(2) \
   --markers build/spacing/$(3).txt
 spacing-part: gds-part
 	$(call spacing_run,build/ibc_part/ibc_part.gds,$(spacing_layers_part),ibc_part)

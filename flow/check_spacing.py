@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
-"""Minimum metal spacing of a GDS, at every edge, over the whole layout.
+"""Metal spacing of a GDS, at every edge and by the kit's edge-length classes, over the whole layout.
 
-The kit's spacing rules (ASAP7 design rule manual, metal rules M1.S to M9.S) give each
-metal a least gap between two shapes: 18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6
-and M7 and 40 nm on M8 and M9. The longer gaps that the manual asks at short edges are
-not measured here; this check holds every gap, at long and short edges and at corners,
-to the least of them. It measures the merged drawing of each metal over the whole die,
-cell hierarchy included, with the Euclidean metric, so that the gap between two line
-ends, a line end and a side, or two corners counts as well as that between two long
-sides.
+Each metal is merged over the whole die, cell hierarchy included, and measured against
+the spacing rules of the ASAP7 design rule manual (metal rules M1.S to M9.S):
 
-Exit 0 when no gap on any measured layer is below its least spacing, 1 when one is, 2
-when the layout can't be read or a measured layer is missing from it.
+- every metal: the least spacing (18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6 and
+  M7, 40 nm on M8 and M9) at every edge and corner, Euclidean;
+- M1 to M3: 25 nm from an edge of at most 36 nm to a longer one (tip to side), 27 nm
+  between two edges of 24 to 36 nm, 31 nm between two edges under 24 nm or between one
+  under 24 nm and one of 24 to 36 nm (tip to tip), and 20 nm corner to corner;
+- M4 to M7: 40 nm across the routing direction between any two edges, on one track or on
+  neighbouring tracks (line end to line end);
+- M8 and M9: 43 nm from an edge under 80 nm to a longer one and 46 nm between two edges
+  under 80 nm.
+
+Exit 0 when no gap on any measured layer breaks its rules, 1 when one does, 2 when the
+layout can't be read or a measured layer is missing from it.
 """
 
 import argparse
@@ -21,19 +25,12 @@ import sys
 
 import klayout.db as db
 
-# layer: (GDS layer, least spacing in nm)
-SPACING = {
-    "M1": (19, 18),
-    "M2": (20, 18),
-    "M3": (30, 18),
-    "M4": (40, 24),
-    "M5": (50, 24),
-    "M6": (60, 32),
-    "M7": (70, 32),
-    "M8": (80, 40),
-    "M9": (90, 40),
-}
+LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+LEAST = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "M8": 40, "M9": 40}
+HORIZONTAL = {"M4", "M6"}
+VERTICAL = {"M5", "M7"}
 DRAWING = 0
+TRACK_REACH = 48  # nm, how far across the routing direction a neighbouring track's line end counts
 
 
 def parse_args():
@@ -43,8 +40,7 @@ def parse_args():
                         help="comma-separated metals to measure (default: %(default)s)")
     parser.add_argument("--cell", help="top cell (default: the layout's only top cell)")
     parser.add_argument("--markers", help="write every marker here, one a line, in um")
-    parser.add_argument("--show", type=int, default=10, help="markers to print per layer")
-    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--show", type=int, default=10, help="markers to print per rule")
     return parser.parse_args()
 
 
@@ -53,11 +49,79 @@ def fail(message):
     sys.exit(2)
 
 
+def places_of(pairs, dbu, areas=None):
+    """Gap places: the merged areas of the pairs that touch, or of the given areas, each
+    with its least gap."""
+    if areas is None:
+        areas = pairs.polygons(1)
+    places = [polygon.bbox() for polygon in areas.merged().each()]
+    places.sort(key=lambda area: area.left)
+    lefts = [area.left for area in places]
+    least = [None] * len(places)
+    for pair in pairs.each():
+        centre = pair.bbox().center()
+        for position in range(bisect.bisect_right(lefts, centre.x) - 1, -1, -1):
+            if places[position].contains(centre):
+                gap = pair.distance() * dbu * 1e3
+                if least[position] is None or gap < least[position]:
+                    least[position] = gap
+                break
+    if any(gap is None for gap in least):
+        return None
+    return sorted((area.center().x * dbu, area.center().y * dbu, gap) for area, gap in zip(places, least))
+
+
+def rules_of(name, region, dbu):
+    """(rule, limit in nm, edge pairs) for each spacing rule of one metal."""
+    def units(nm):
+        return round(nm * 1e-3 / dbu)
+
+    projection = db.Metrics.Projection
+    least = LEAST[name]
+    yield ("least spacing", least,
+           region.space_check(units(least), False, db.Metrics.Euclidian))
+    if name in ("M1", "M2", "M3"):
+        edges = region.edges()
+        tips = edges.with_length(0, units(36) + 1, False)
+        sides = edges.with_length(units(36) + 1, None, False)
+        short = edges.with_length(0, units(24), False)
+        middle = edges.with_length(units(24), units(36) + 1, False)
+        yield ("tip to side", 25, tips.separation_check(sides, units(25), False, projection))
+        yield ("tip to tip, 24 to 36 nm", 27, middle.space_check(units(27), False, projection))
+        under = short.space_check(units(31), False, projection)
+        under += short.separation_check(middle, units(31), False, projection)
+        yield ("tip to tip, under 24 nm", 31, under)
+        yield ("corner to corner", 20,
+               region.space_check(units(20), False, db.Metrics.Euclidian, None, None, 1))
+    elif name in HORIZONTAL or name in VERTICAL:
+        across = 90 if name in HORIZONTAL else 0
+        reach = units(TRACK_REACH)
+        grown = region.sized(0, reach, 2) if name in HORIZONTAL else region.sized(reach, 0, 2)
+        ends = region.edges().with_angle(across, False)
+        near = grown.edges().with_angle(across, False)
+        same = ends.space_check(units(40), False, projection)
+        yield ("line end to line end", 40, same)
+        # Grown across the routing direction, the line ends of neighbouring tracks face
+        # each other. A pair counts where the gap between them meets drawn metal along a
+        # length, not only the growth, and where no line ends of one track break the rule.
+        pairs = near.space_check(units(40), False, projection)
+        gaps = pairs.polygons(0)
+        gaps = gaps.sized(1, 0, 2) if name in HORIZONTAL else gaps.sized(0, 1, 2)
+        areas = gaps.overlapping(region).not_interacting(same.polygons(1))
+        yield ("line end to line end, neighbouring tracks", 40, pairs, areas)
+    elif name in ("M8", "M9"):
+        edges = region.edges()
+        short = edges.with_length(0, units(80), False)
+        long = edges.with_length(units(80), None, False)
+        yield ("short edge to long edge", 43, short.separation_check(long, units(43), False, projection))
+        yield ("short edge to short edge", 46, short.space_check(units(46), False, projection))
+
+
 def main():
     args = parse_args()
     layers = [name.strip() for name in args.layers.split(",") if name.strip()]
     for name in layers:
-        if name not in SPACING:
+        if name not in LAYERS:
             fail(f"no spacing rule for layer {name}")
     if not os.path.isfile(args.gds):
         fail(f"{args.gds} is missing")
@@ -76,55 +140,39 @@ def main():
             fail(f"{args.gds} has {len(tops)} top cells; name one with --cell")
         top = tops[0]
     dbu = layout.dbu
-    store = db.DeepShapeStore()
-    store.threads = args.threads
     total = 0
     lines = []
     for name in layers:
-        gds_layer, spacing_nm = SPACING[name]
-        index = layout.find_layer(gds_layer, DRAWING)
+        index = layout.find_layer(LAYERS[name], DRAWING)
         if index is None:
-            fail(f"{args.gds} has no {name} drawing ({gds_layer}/{DRAWING})")
-        region = db.Region(top.begin_shapes_rec(index), store)
+            fail(f"{args.gds} has no {name} drawing ({LAYERS[name]}/{DRAWING})")
+        # Flat: the checks between short and long edges run many times slower on the
+        # hierarchy than on the flattened layer.
+        region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             fail(f"{args.gds} has no {name} shapes in {top.name}")
-        distance = round(spacing_nm * 1e-3 / dbu)
-        pairs = region.space_check(distance, False, db.Metrics.Euclidian)
-        # Each corner or edge of a gap can give a pair of its own: a place is the merged
-        # area of the pairs that touch, and its gap the least of theirs.
-        pairs.flatten()
-        places = [polygon.bbox() for polygon in pairs.polygons(1).merged().each()]
-        places.sort(key=lambda area: area.left)
-        lefts = [area.left for area in places]
-        least = [None] * len(places)
-        for pair in pairs.each():
-            centre = pair.bbox().center()
-            for position in range(bisect.bisect_right(lefts, centre.x) - 1, -1, -1):
-                if places[position].contains(centre):
-                    gap = pair.distance() * dbu * 1e3
-                    if least[position] is None or gap < least[position]:
-                        least[position] = gap
-                    break
-        if any(gap is None for gap in least):
-            fail(f"{name}: a marker area holds no gap")
-        markers = sorted(
-            (area.center().x * dbu, area.center().y * dbu, gap) for area, gap in zip(places, least))
-        total += len(markers)
-        worst = min((gap for _, _, gap in markers), default=None)
-        verdict = "PASS" if not markers else "FAIL"
-        tail = f", least gap {worst:.2f} nm" if worst is not None else ""
-        print(f"{name}: {verdict}, {len(markers)} gap{'' if len(markers) == 1 else 's'} below {spacing_nm} nm{tail}")
-        for x, y, gap in markers[:args.show]:
-            print(f"  {name} gap {gap:.2f} nm at ({x:.3f}, {y:.3f}) um")
-        lines.extend(f"{name} {x:.4f} {y:.4f} {gap:.2f}" for x, y, gap in markers)
+        for rule, limit, pairs, *areas in rules_of(name, region, dbu):
+            markers = places_of(pairs, dbu, *areas)
+            if markers is None:
+                fail(f"{name} {rule}: a marker area holds no gap")
+            total += len(markers)
+            worst = min((gap for _, _, gap in markers), default=None)
+            verdict = "PASS" if not markers else "FAIL"
+            tail = f", least gap {worst:.2f} nm" if worst is not None else ""
+            count = f"{len(markers)} gap{'' if len(markers) == 1 else 's'}"
+            print(f"{name} {rule}: {verdict}, {count} below {limit} nm{tail}")
+            for x, y, gap in markers[:args.show]:
+                print(f"  {name} {rule} gap {gap:.2f} nm at ({x:.3f}, {y:.3f}) um")
+            label = rule.replace(" ", "_").replace(",", "")
+            lines.extend(f"{name} {label} {x:.4f} {y:.4f} {gap:.2f}" for x, y, gap in markers)
     if args.markers:
         with open(args.markers, "w") as handle:
-            handle.write("# layer x_um y_um gap_nm\n")
+            handle.write("# layer rule x_um y_um gap_nm\n")
             handle.writelines(line + "\n" for line in lines)
     if total:
-        print(f"check_spacing: FAIL, {total} gap{'' if total == 1 else 's'} below the least metal spacing in {top.name}")
+        print(f"check_spacing: FAIL, {total} gap{'' if total == 1 else 's'} below the metal spacing rules in {top.name}")
         return 1
-    print(f"check_spacing: PASS, no gap below the least metal spacing on {', '.join(layers)} in {top.name}")
+    print(f"check_spacing: PASS, no gap below the metal spacing rules on {', '.join(layers)} in {top.name}")
     return 0
 
 
