@@ -84,7 +84,7 @@ PART_VIEW_STAGE ?= route
 step_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 step_scripts = $(foreach step,$(2),$(call step_script,$(1),$(step)))
 layout_inputs = $(call step_scripts,$(1),$(2)) flow/common.tcl flow/platform.tcl flow/$(1)/settings.tcl \
-  $(wildcard flow/scan_stitch.tcl flow/row_end_keepout.tcl flow/port_registers.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
+  $(wildcard flow/scan_stitch.tcl flow/row_end_keepout.tcl flow/port_registers.tcl flow/route_keepouts.tcl) constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SIGNOFF_SDC) $(PLATFORM_STAMP)
 layout_command = mkdir -p build/$(1)/logs && export SDC_FILE=constraints/$(1)_func.sdc && \
   $(foreach step,$(2),$(call pnr_run,$(1),$(call step_script,$(1),$(step)),build/$(1)/logs/$(step).log) &&) true
 
@@ -117,7 +117,7 @@ export LAYOUT_views_part_COMMAND = mkdir -p build/ibc_part/logs && export SDC_FI
   $(call pnr_run,ibc_part,$(call step_script,ibc_part,views),build/ibc_part/logs/views_$(corner).log) &&) true
 .PHONY: views-part
 views-part: $(PART_VIEW_STAGE)-part
-	$(call stage,$(call PART_STAMP,views),$(call layout_inputs,ibc_part,$(views_steps)) $(call PART_STAMP,$(PART_VIEW_STAGE)),LAYOUT_views_part_COMMAND)
+	$(call stage,$(call PART_STAMP,views),$(call layout_inputs,ibc_part,$(views_steps)) flow/abstract_obs.py $(call PART_STAMP,$(PART_VIEW_STAGE)),LAYOUT_views_part_COMMAND)
 
 $(eval $(call layout_stage,floorplan,ibc_top,top,$(floorplan_steps),synth-top views-part,$(call TOP_STAMP,synth) $(call PART_STAMP,views)))
 $(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan) tools/hooks/repair_price.tcl))

@@ -38,6 +38,15 @@ if {$row_end_keepout} {
 }
 filler_placement $filler_cells
 global_connect
+
+# KEEP-OUTS FOR THE DETAILED ROUTE
+# They go in after the global route, which would count each one as a track blocked over
+# its whole tile.
+source $flow_dir/route_keepouts.tcl
+keep_signals_off_power_vias $power_via_keepout
+if {[info exists outline_keepout]} {
+  keep_signals_off_outline $outline_keepout $outline_keepout_layers
+}
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
 check_placement
 check_antennas

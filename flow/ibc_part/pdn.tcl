@@ -29,6 +29,67 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# SRAM VIAS BESIDE PINS
+# Where an M5 strap crosses a supply bar next to an SRAM pin, the via's M4 landing ends
+# 36 nm from the wire that leaves the pin, under the manual's 40 nm between line ends, so
+# that via is left out; every bar keeps the vias of the other straps that cross it.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set reach_x [expr {round($sram_pin_via_clearance * $units)}]
+set reach_y [expr {round($sram_pin_via_track_reach * $units)}]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    }
+  }
+  set outline [$inst getBBox]
+  lappend macro_pins [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax] $pins]
+}
+set dropped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      foreach shape [$sbox getViaBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        set near 0
+        foreach macro $macro_pins {
+          lassign $macro mx0 my0 mx1 my1 pins
+          if {$x1 < $mx0 || $x0 > $mx1 || $y1 < $my0 || $y0 > $my1} {
+            continue
+          }
+          foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} {
+          odb::dbSBox_destroy $sbox
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+}
+puts "SRAM supply vias left out beside pins: $dropped"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -36,7 +97,6 @@ check_power_grid -net VSS
 # The half of the height next to the spine carries the top's broadcast and result buses,
 # so it is closed to the partition's own M6 signal wires. The grid treats any obstruction
 # as a cut in its straps, so the band is closed only once the straps are in.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set band_height [expr {$reserved_fraction * [micron [$core dy]]}]

@@ -29,6 +29,9 @@ set hold_strip_fill 0.6
 set pin_edge top
 set pin_layer M5
 set pin_min_distance 2             ;# tracks
+set abstract_whole_layers {M1 M2 M3 M4 M5}   ;# obstructed over the whole outline in the abstract
+set abstract_pin_side 0.048        ;# twice the M5 spacing, so that neighbouring pins share a window
+set abstract_pin_depth 0.04        ;# M5 line end spacing below it
 set clock_pins {core_clk core_rst_n}
 set pin_groups_left {ctu busy cfg scan}
 set pin_groups_right {fr rd res}
@@ -49,6 +52,15 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set supply_pin_layer M6
 set macro_grid_halo 1.0
+set sram_pin_via_clearance 0.04    ;# M4 line end to line end
+set sram_pin_via_track_reach 0.048 ;# neighbouring M4 track
+# The router holds a signal wire 18 nm (M3) and 24 nm (M4) off a power via's landing; the
+# manual asks 31 nm at its 34 nm ends and 25 nm at its sides on M3, and 40 nm between M4
+# line ends. Line ends on the next M4 track are not kept off: grown across the track, the
+# keep-outs left the router over 50,000 violations (runs/2026-12-29-short-edges.rst).
+set power_via_keepout {M3 {0.013 0.007} M4 {0.016 0}}   ;# growth in x and y, um
+set outline_keepout 0.02           ;# ring inside the outline, under the 25 nm at which M4 and M5 count as wide
+set outline_keepout_layers {M1 M2 M3 M4 M5}
 set row_end_keepout 1              ;# no cell between a row end and its first strap pair (flow/row_end_keepout.tcl)
 
 # PLACEMENT

@@ -39,7 +39,10 @@ if {$stage eq "routed"} {
 
 # ABSTRACT
 # The reserved band's obstruction serves the partition's own router only; the top routes
-# its buses through that band, so the abstract is written without it.
+# its buses through that band, so the abstract is written without it. Below M6 the
+# abstract obstructs the whole outline but for a window at each pin, since the top's
+# router would otherwise lay wires in the gaps of the writer's obstructions, too close to
+# the partition's own metal.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer && [$obstruction isExceptPGNetsObstruction]} {
@@ -47,6 +50,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 write_abstract_lef $build_dir/$level.lef
+exec python3 $flow_dir/abstract_obs.py $build_dir/$level.lef --layers [join $abstract_whole_layers ,] \
+  --side $abstract_pin_side --depth $abstract_pin_depth
 
 # TIMING MODEL
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -37,6 +37,11 @@ set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 offset 12.0}
 set cut_pitch_m6_m7 0.078          ;# V6 spacing of the kit's rules
 set cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
+# The router holds a signal wire 18 nm (M3) and 24 nm (M4) off a power via's landing; the
+# manual asks 31 nm at its 34 nm ends and 25 nm at its sides on M3, and 40 nm between M4
+# line ends. Line ends on the next M4 track are not kept off: grown across the track, the
+# keep-outs left the router over 50,000 violations (runs/2026-12-29-short-edges.rst).
+set power_via_keepout {M3 {0.013 0.007} M4 {0.016 0}}   ;# growth in x and y, um
 
 # PLACEMENT
 set place_density 0.6
