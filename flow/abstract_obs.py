@@ -5,7 +5,8 @@ The abstract writer obstructs only a bloated copy of the block's own shapes, whi
 gaps near the outline and between its macros where the parent's router lays wires that
 end too close to the block's metal. On each listed layer the obstruction becomes the
 block's whole outline, less a window at each of the block's signal pins on that layer so
-that the parent can reach it from outside.
+that the parent can reach it from outside, and less a margin inside the outline where the
+block keeps its own wires out.
 """
 
 import argparse
@@ -25,6 +26,9 @@ def parse_args():
                         help="um kept clear beside a pin, across the edge it sits on")
     parser.add_argument("--depth", type=float, required=True,
                         help="um kept clear beyond a pin's inner end")
+    parser.add_argument("--margin", default="",
+                        help="comma-separated LAYER=SIDES/TOP/BOTTOM in um: a margin inside the outline "
+                             "left open on LAYER, at the left and right edges, the top and the bottom")
     return parser.parse_args()
 
 
@@ -41,6 +45,16 @@ def box(values):
 def main():
     args = parse_args()
     layers = [name.strip() for name in args.layers.split(",") if name.strip()]
+    margins = {}
+    for item in filter(None, (text.strip() for text in args.margin.split(","))):
+        name, _, value = item.partition("=")
+        try:
+            side, top, bottom = (round(float(text) * UNITS) for text in value.split("/"))
+        except ValueError:
+            fail(f"margin '{item}' is not LAYER=SIDES/TOP/BOTTOM")
+        margins[name] = (side, top, bottom)
+        if name not in layers:
+            fail(f"margin on {name}, which is not among the obstructed layers")
     try:
         lines = open(args.lef).read().split("\n")
     except OSError as error:
@@ -105,7 +119,9 @@ def main():
             elif pin.right >= width:
                 grown = db.Box(pin.left - depth, pin.bottom - side, width, pin.top + side)
             windows.insert(grown)
-        cover = db.Region(outline) - windows
+        inset, top_inset, bottom_inset = margins.get(name, (0, 0, 0))
+        inner = db.Box(inset, bottom_inset, width - inset, height - top_inset)
+        cover = db.Region(inner) - windows
         added.append(f"    LAYER {name} ;")
         for polygon in cover.each():
             for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
@@ -114,7 +130,9 @@ def main():
                     fail(f"{name}: the cover has a shape that isn't a rectangle")
                 added.append("      RECT  " + " ".join(
                     f"{value / UNITS:.3f}" for value in (area.left, area.bottom, area.right, area.top)) + " ;")
-        print(f"abstract_obs: {name} whole outline less {len(pins[name])} pin windows")
+        print(f"abstract_obs: {name} whole outline less {len(pins[name])} pin windows"
+              f" and a margin of {inset / UNITS:.3f}, {top_inset / UNITS:.3f} and {bottom_inset / UNITS:.3f} um"
+              " at the sides, top and bottom")
     lines[obs_start + 1:obs_end] = added + kept
     with open(args.lef, "w") as handle:
         handle.write("\n".join(lines))

@@ -45,7 +45,7 @@ global_connect
 source $flow_dir/route_keepouts.tcl
 keep_signals_off_power_vias $power_via_keepout
 if {[info exists outline_keepout]} {
-  keep_signals_off_outline $outline_keepout $outline_keepout_layers
+  keep_signals_off_outline $outline_keepout
 }
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
 check_placement

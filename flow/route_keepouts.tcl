@@ -37,16 +37,22 @@ proc keep_signals_off_power_vias {margins} {
 }
 
 # OUTLINE KEEP-OUT
-# The parent's router keeps only its least spacing from a block's outline, which is less
-# than the manual's spacing between two line ends. A ring just inside the outline keeps
-# the block's own wires further in, except at its pins, which all sit on the top edge.
-proc keep_signals_off_outline {width layer_names} {
+# The parent's router keeps only its least spacing from a block's abstract, which is less
+# than the manual's spacing between two line ends. A ring inside the outline, as wide as
+# the abstract leaves open to the parent on that layer, keeps the block's own wires off
+# it; on a layer with pins, which all sit on the top edge, the ring opens at each pin. Each
+# layer has three widths: at the left and right edges, the top and the bottom.
+proc keep_signals_off_outline {widths} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set ring [expr {round($width * [$block getDbUnitsPerMicron])}]
+  set units [$block getDbUnitsPerMicron]
   lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
-  foreach layer_name $layer_names {
+  foreach {layer_name width} $widths {
     set layer [[ord::get_db_tech] findLayer $layer_name]
+    lassign $width width top_width bottom_width
+    set ring [expr {round($width * $units)}]
+    set top_ring [expr {round($top_width * $units)}]
+    set bottom_ring [expr {round($bottom_width * $units)}]
     set clearance [expr {2 * [$layer getSpacing]}]
     set windows {}
     foreach bterm [$block getBTerms] {
@@ -66,16 +72,17 @@ proc keep_signals_off_outline {width layer_names} {
     foreach window [lsort -integer -index 0 $windows] {
       lassign $window low high
       if {$low > $start} {
-        odb::dbObstruction_create $block $layer $start [expr {$y1 - $ring}] $low $y1
+        odb::dbObstruction_create $block $layer $start [expr {$y1 - $top_ring}] $low $y1
       }
       set start [expr {max($start, $high)}]
     }
     if {$start < $x1} {
-      odb::dbObstruction_create $block $layer $start [expr {$y1 - $ring}] $x1 $y1
+      odb::dbObstruction_create $block $layer $start [expr {$y1 - $top_ring}] $x1 $y1
     }
-    odb::dbObstruction_create $block $layer $x0 $y0 $x1 [expr {$y0 + $ring}]
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 [expr {$y0 + $bottom_ring}]
     odb::dbObstruction_create $block $layer $x0 $y0 [expr {$x0 + $ring}] $y1
     odb::dbObstruction_create $block $layer [expr {$x1 - $ring}] $y0 $x1 $y1
-    puts [format "outline keep-out on %s, %d pin windows" $layer_name [llength $windows]]
+    puts [format "outline keep-out on %s, %.3f um at the sides, %.3f um at the top, %.3f um at the bottom, %d pin windows" \
+      $layer_name $width $top_width $bottom_width [llength $windows]]
   }
 }
