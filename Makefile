@@ -117,7 +117,7 @@ export LAYOUT_views_part_COMMAND = mkdir -p build/ibc_part/logs && export SDC_FI
   $(call pnr_run,ibc_part,$(call step_script,ibc_part,views),build/ibc_part/logs/views_$(corner).log) &&) true
 .PHONY: views-part
 views-part: $(PART_VIEW_STAGE)-part
-	$(call stage,$(call PART_STAMP,views),$(call layout_inputs,ibc_part,$(views_steps)) flow/abstract_obs.py $(call PART_STAMP,$(PART_VIEW_STAGE)),LAYOUT_views_part_COMMAND)
+	$(call stage,$(call PART_STAMP,views),$(call layout_inputs,ibc_part,$(views_steps)) $(call PART_STAMP,$(PART_VIEW_STAGE)),LAYOUT_views_part_COMMAND)
 
 $(eval $(call layout_stage,floorplan,ibc_top,top,$(floorplan_steps),synth-top views-part,$(call TOP_STAMP,synth) $(call PART_STAMP,views)))
 $(eval $(call layout_stage,place,ibc_top,top,$(place_steps),floorplan-top,$(call TOP_STAMP,floorplan) tools/hooks/repair_price.tcl))

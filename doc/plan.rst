@@ -361,6 +361,13 @@ Floorplan
   (runs/2026-12-28-reserved-band.rst).
 * The partition's result registers stand beside their pins, so that their
   outputs keep most of the budget the top leaves them.
+* The partition's outline has a 1.08 um margin around its rows. The outer
+  0.9 um of it belongs to the top on M1 to M3 at the spine edge and at the
+  sides, and on M4 at the sides, and the partition routes none of its own
+  wires there. On M1 to M3 its abstract obstructs everything inside the
+  outline but that ring, and on M5 it leaves a window at each pin. Wires of
+  the two levels then end at least the kit's line-end spacings apart
+  (runs/2026-12-29-short-edges.rst).
 * Top: 1272.54 x 332.24 um. Two rows of four partitions with 10 um channels.
   The upper row is mirrored (MX), so both rows face a 10 um horizontal spine
   that holds the top logic. The channels hold cells within 90 um of the

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Replaces a hardened block's obstructions on the listed layers by the whole outline.
+"""Replaces a hardened block's obstructions on the listed layers by the whole outline, and cuts pin windows.
 
 The abstract writer obstructs only a bloated copy of the block's own shapes, which leaves
 gaps near the outline and between its macros where the parent's router lays wires that
 end too close to the block's metal. On each listed layer the obstruction becomes the
 block's whole outline, less a window at each of the block's signal pins on that layer so
 that the parent can reach it from outside, and less a margin inside the outline where the
-block keeps its own wires out.
+block keeps its own wires out. On the layers given to --windows the writer's obstructions
+stay, less the pin windows, which they would otherwise cover.
 """
 
 import argparse
@@ -22,6 +23,7 @@ def parse_args():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("lef", help="abstract to rewrite in place")
     parser.add_argument("--layers", required=True, help="comma-separated layers to obstruct whole")
+    parser.add_argument("--windows", default="", help="comma-separated layers whose obstructions only lose the pin windows")
     parser.add_argument("--side", type=float, required=True,
                         help="um kept clear beside a pin, across the edge it sits on")
     parser.add_argument("--depth", type=float, required=True,
@@ -45,6 +47,9 @@ def box(values):
 def main():
     args = parse_args()
     layers = [name.strip() for name in args.layers.split(",") if name.strip()]
+    windowed = [name.strip() for name in args.windows.split(",") if name.strip()]
+    if set(layers) & set(windowed):
+        fail("a layer is both obstructed whole and windowed")
     margins = {}
     for item in filter(None, (text.strip() for text in args.margin.split(","))):
         name, _, value = item.partition("=")
@@ -60,7 +65,7 @@ def main():
     except OSError as error:
         fail(str(error))
     size = None
-    pins = {name: [] for name in layers}
+    pins = {name: [] for name in layers + windowed}
     pin_use = None
     section = None
     layer = None
@@ -96,17 +101,23 @@ def main():
 
     # OBSTRUCTIONS KEPT
     kept = []
+    written = {name: db.Region() for name in windowed}
     layer = None
     for line in lines[obs_start + 1:obs_end]:
         words = line.split()
         if words and words[0] == "LAYER":
             layer = words[1]
-        if layer not in layers:
+        if layer in written:
+            if words and words[0] == "RECT":
+                written[layer].insert(box(words[1:5]))
+            elif words and words[0] != "LAYER":
+                fail(f"{layer}: an obstruction that isn't a rectangle: {line.strip()}")
+        elif layer not in layers:
             kept.append(line)
 
-    # WHOLE OUTLINE LESS PIN WINDOWS
+    # WHOLE OUTLINE, OR THE WRITER'S OBSTRUCTIONS, LESS PIN WINDOWS
     added = []
-    for name in layers:
+    for name in layers + windowed:
         windows = db.Region()
         for pin in pins[name]:
             grown = db.Box(pin.left - side, pin.bottom - side, pin.right + side, pin.top + side)
@@ -121,7 +132,7 @@ def main():
             windows.insert(grown)
         inset, top_inset, bottom_inset = margins.get(name, (0, 0, 0))
         inner = db.Box(inset, bottom_inset, width - inset, height - top_inset)
-        cover = db.Region(inner) - windows
+        cover = (written[name] if name in written else db.Region(inner)) - windows
         added.append(f"    LAYER {name} ;")
         for polygon in cover.each():
             for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
@@ -130,7 +141,8 @@ def main():
                     fail(f"{name}: the cover has a shape that isn't a rectangle")
                 added.append("      RECT  " + " ".join(
                     f"{value / UNITS:.3f}" for value in (area.left, area.bottom, area.right, area.top)) + " ;")
-        print(f"abstract_obs: {name} whole outline less {len(pins[name])} pin windows"
+        kind = "the writer's obstructions" if name in written else "whole outline"
+        print(f"abstract_obs: {name} {kind} less {len(pins[name])} pin windows"
               f" and a margin of {inset / UNITS:.3f}, {top_inset / UNITS:.3f} and {bottom_inset / UNITS:.3f} um"
               " at the sides, top and bottom")
     lines[obs_start + 1:obs_end] = added + kept

@@ -29,10 +29,6 @@ set hold_strip_fill 0.6
 set pin_edge top
 set pin_layer M5
 set pin_min_distance 2             ;# tracks
-set abstract_whole_layers {M1 M2 M3 M4 M5}   ;# obstructed over the whole outline in the abstract
-set abstract_open_margin {M1 M2 M3 M4}         ;# open to the top in the outline keep-out ring
-set abstract_pin_side 0.048        ;# twice the M5 spacing, so that neighbouring pins share a window
-set abstract_pin_depth 0.04        ;# M5 line end spacing below it
 set clock_pins {core_clk core_rst_n}
 set pin_groups_left {ctu busy cfg scan}
 set pin_groups_right {fr rd res}
@@ -60,9 +56,8 @@ set sram_pin_via_track_reach 0.048 ;# neighbouring M4 track
 # line ends. Line ends on the next M4 track are not kept off: grown across the track, the
 # keep-outs left the router over 50,000 violations (runs/2026-12-29-short-edges.rst).
 set power_via_keepout {M3 {0.013 0.007} M4 {0.016 0}}   ;# growth in x and y, um
-# The top may route in the outer 0.9 um of the partition's 1.08 um margin at the spine and
-# at the sides on M1 to M3, and at the sides on M4, which the abstract leaves open and the
-# partition's router keeps off. Along the top edge the partition's M4 and M5 wires reach
+# The top routes in the outer 0.9 um of the partition's 1.08 um margin at the spine and at
+# the sides on M1 to M3, and at the sides on M4, so the partition's router keeps off it. Along the top edge the partition's M4 and M5 wires reach
 # its pins, and along the bottom edge its wires pass below the SRAMs, so there the ring is
 # 20 nm, under the 25 nm at which M4 and M5 count as wide metal (a 0.9 um ring left the
 # router 361 violations at the pins, and 68 below the SRAMs).

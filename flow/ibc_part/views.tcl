@@ -39,11 +39,7 @@ if {$stage eq "routed"} {
 
 # ABSTRACT
 # The reserved band's obstruction serves the partition's own router only; the top routes
-# its buses through that band, so the abstract is written without it. Below M6 the
-# abstract obstructs the whole outline but for a window at each pin and, on M1 to M4, the
-# outer margin that the partition's router keeps off, since the top's router would
-# otherwise lay wires in the gaps of the writer's obstructions, too close to the
-# partition's own metal.
+# its buses through that band, so the abstract is written without it.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer && [$obstruction isExceptPGNetsObstruction]} {
@@ -51,12 +47,6 @@ foreach obstruction [$block getObstructions] {
   }
 }
 write_abstract_lef $build_dir/$level.lef
-set margins {}
-foreach layer_name $abstract_open_margin {
-  lappend margins $layer_name=[join [dict get $outline_keepout $layer_name] /]
-}
-exec python3 $flow_dir/abstract_obs.py $build_dir/$level.lef --layers [join $abstract_whole_layers ,] \
-  --side $abstract_pin_side --depth $abstract_pin_depth --margin [join $margins ,]
 
 # TIMING MODEL
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
