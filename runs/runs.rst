@@ -309,8 +309,46 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 17% of die, 177%, no edge short
      - 15; sign-off routing passes
      - 1272.54 x 332.24 um
+   * - Partition, power via keep-outs and outline ring (2026-12-29-short-edges)
+     - ibc_part
+     - routed, signed off
+     - +22.4 ps SS; sign-off +32.8 ps
+     - 0
+     - +8.2 ps; sign-off +7.6 ps
+     - -
+     - 0; 214 spacing gaps (M4)
+     - 308.12 x 155.25 um
+   * - Top, abstract closed on M1 to M5 (2026-12-29-short-edges)
+     - ibc_top
+     - detailed route, stopped
+     - -404.9 ps SS on the global route
+     - -
+     - -
+     - 20% of die, 88,300 tracks over 115%
+     - 4,724 after 6 rounds
+     - 1272.54 x 332.24 um
+   * - Top, writer's abstract with M5 pin windows (2026-12-29-short-edges)
+     - ibc_top
+     - routed, ECO stopped
+     - -526.1 ps SS on the global route
+     - -
+     - -
+     - 19% of die, 69,782 tracks, 31 edges short
+     - 9,329
+     - 1272.54 x 332.24 um
+   * - Top on the partition with keep-outs (2026-12-29-short-edges)
+     - ibc_top
+     - routed
+     - -275.2 ps SS, +64.6 TT, +144.2 FF (extraction with faults)
+     - -28,783 ps
+     - +34.7 ps SS, +23.8 TT, +8.8 FF
+     - 17% of die, 178%, 34 edges short
+     - 87; 1,793 spacing gaps (M4 to M6)
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-28-reserved-band (the top's metal spacing faults, the whole-die spacing
+Other records: 2026-12-29-short-edges (the manual's spacings at short edges, power
+via keep-outs, the partition's outline ring and abstract, the top's synthesis in one
+make), 2026-12-28-reserved-band (the top's metal spacing faults, the whole-die spacing
 check, marker ECO trials, the partitions' reserved band and result registers), 2026-12-27-repeaters (the top's weak repeaters, resizing on the
 global route and the flavor ECO after the router), 2026-12-26-clock-first (the top's clock trunk, trials on its
 route, and the route with the clock nets first), 2026-12-26-top-corners (the top's repair and reports at every
