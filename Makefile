@@ -272,15 +272,16 @@ flat-timing-bad:
 spacing_layers_part := M1,M2,M3,M4,M5,M6
 spacing_layers_top := M1,M2,M3,M4,M5,M6,M7,M8,M9
 spacing_run = mkdir -p build/spacing && python3 flow/check_spacing.py $(1) --layers $(2) \
-  --markers build/spacing/$(3).txt
+  --jobs $(THREADS) --markers build/spacing/$(3).txt
 spacing-part: gds-part
 	$(call spacing_run,build/ibc_part/ibc_part.gds,$(spacing_layers_part),ibc_part)
 spacing-top: gds-top
 	$(call spacing_run,build/ibc_top/ibc_top.gds,$(spacing_layers_top),ibc_top)
+# The bad case is cut into 3 um tiles, so that its gaps meet tile edges and halos.
 spacing-bad:
 	mkdir -p build/cases/spacing_bad
 	python3 tests/cases/spacing_bad/make_case.py build/cases/spacing_bad/spacing_bad.gds
-	$(call spacing_run,build/cases/spacing_bad/spacing_bad.gds,$(spacing_layers_top),spacing_bad)
+	$(call spacing_run,build/cases/spacing_bad/spacing_bad.gds,$(spacing_layers_top) --tile 3,spacing_bad)
 .PHONY: spacing-part spacing-top spacing-bad
 
 # IR SUM

@@ -14,12 +14,18 @@ the spacing rules of the ASAP7 design rule manual (metal rules M1.S to M9.S):
 - M8 and M9: 43 nm from an edge under 80 nm to a longer one and 46 nm between two edges
   under 80 nm.
 
+The die is cut into square tiles, measured in parallel processes. Each tile takes every
+shape that touches it grown by a halo, whole and unclipped, so the edges near the tile and
+their lengths are the flat layer's up to the halo; a marker counts in the tile that holds
+its centre.
+
 Exit 0 when no gap on any measured layer breaks its rules, 1 when one does, 2 when the
-layout can't be read or a measured layer is missing from it.
+layout can't be read, a measured layer is missing from it or a tile can't be measured.
 """
 
 import argparse
 import bisect
+import multiprocessing
 import os
 import sys
 
@@ -31,6 +37,9 @@ HORIZONTAL = {"M4", "M6"}
 VERTICAL = {"M5", "M7"}
 DRAWING = 0
 TRACK_REACH = 48  # nm, how far across the routing direction a neighbouring track's line end counts
+# A tile's halo, um. A rule reaches at most TRACK_REACH plus 46 nm, and an edge cut short by
+# the halo is longer than the longest short-edge class (80 nm) wherever a rule sees it.
+HALO = 1.0
 
 
 def parse_args():
@@ -41,6 +50,8 @@ def parse_args():
     parser.add_argument("--cell", help="top cell (default: the layout's only top cell)")
     parser.add_argument("--markers", help="write every marker here, one a line, in um")
     parser.add_argument("--show", type=int, default=10, help="markers to print per rule")
+    parser.add_argument("--jobs", type=int, default=1, help="processes (default: %(default)s)")
+    parser.add_argument("--tile", type=float, default=50.0, help="tile side in um (default: %(default)s)")
     return parser.parse_args()
 
 
@@ -117,12 +128,47 @@ def rules_of(name, region, dbu):
         yield ("short edge to short edge", 46, short.space_check(units(46), False, projection))
 
 
+# Set before the processes fork, read by each of them.
+LAYOUT = None
+TOP = None
+
+
+def measure(task):
+    """Markers of one metal in one tile: (rule, limit, [(x, y, gap)]) for each rule, or an
+    error message."""
+    name, index, core, halo = task
+    dbu = LAYOUT.dbu
+    region = db.Region(TOP.begin_shapes_rec_touching(index, halo))
+    found = []
+    for rule, limit, pairs, *areas in rules_of(name, region, dbu):
+        markers = places_of(pairs, dbu, *areas) if not region.is_empty() else []
+        if markers is None:
+            return f"{name} {rule}: a marker area holds no gap in the tile at ({core.left * dbu:.1f}, {core.bottom * dbu:.1f}) um"
+        inside = [(x, y, gap) for x, y, gap in markers
+                  if core.left <= round(x / dbu) < core.right and core.bottom <= round(y / dbu) < core.top]
+        found.append((rule, limit, inside))
+    return found
+
+
+def tiles(area, side, halo):
+    """(core, core grown by the halo) boxes over the area, the last row and column closed."""
+    boxes = []
+    for left in range(area.left, area.right + 1, side):
+        for bottom in range(area.bottom, area.top + 1, side):
+            core = db.Box(left, bottom, min(left + side, area.right + 1), min(bottom + side, area.top + 1))
+            boxes.append((core, core.enlarged(halo, halo)))
+    return boxes
+
+
 def main():
+    global LAYOUT, TOP
     args = parse_args()
     layers = [name.strip() for name in args.layers.split(",") if name.strip()]
     for name in layers:
         if name not in LAYERS:
             fail(f"no spacing rule for layer {name}")
+    if args.jobs < 1 or args.tile <= 2 * HALO:
+        fail("--jobs must be at least 1 and --tile more than twice the halo")
     if not os.path.isfile(args.gds):
         fail(f"{args.gds} is missing")
     layout = db.Layout()
@@ -140,31 +186,45 @@ def main():
             fail(f"{args.gds} has {len(tops)} top cells; name one with --cell")
         top = tops[0]
     dbu = layout.dbu
-    total = 0
-    lines = []
+    side = round(args.tile / dbu)
+    halo = round(HALO / dbu)
+    tasks = []
     for name in layers:
         index = layout.find_layer(LAYERS[name], DRAWING)
         if index is None:
             fail(f"{args.gds} has no {name} drawing ({LAYERS[name]}/{DRAWING})")
-        # Flat: the checks between short and long edges run many times slower on the
-        # hierarchy than on the flattened layer.
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
+        area = top.bbox_per_layer(index)
+        if area.empty():
             fail(f"{args.gds} has no {name} shapes in {top.name}")
-        for rule, limit, pairs, *areas in rules_of(name, region, dbu):
-            markers = places_of(pairs, dbu, *areas)
-            if markers is None:
-                fail(f"{name} {rule}: a marker area holds no gap")
-            total += len(markers)
-            worst = min((gap for _, _, gap in markers), default=None)
-            verdict = "PASS" if not markers else "FAIL"
-            tail = f", least gap {worst:.2f} nm" if worst is not None else ""
-            count = f"{len(markers)} gap{'' if len(markers) == 1 else 's'}"
-            print(f"{name} {rule}: {verdict}, {count} below {limit} nm{tail}")
-            for x, y, gap in markers[:args.show]:
-                print(f"  {name} {rule} gap {gap:.2f} nm at ({x:.3f}, {y:.3f}) um")
-            label = rule.replace(" ", "_").replace(",", "")
-            lines.extend(f"{name} {label} {x:.4f} {y:.4f} {gap:.2f}" for x, y, gap in markers)
+        tasks.extend((name, index, core, grown) for core, grown in tiles(area, side, halo))
+    LAYOUT, TOP = layout, top
+    # Flat in each tile: the checks between short and long edges run many times slower on
+    # the hierarchy than on a flattened layer.
+    if args.jobs == 1:
+        results = [measure(task) for task in tasks]
+    else:
+        with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+            results = pool.map(measure, tasks, chunksize=1)
+    rules = {}
+    for (name, *_), found in zip(tasks, results):
+        if isinstance(found, str):
+            fail(found)
+        for rule, limit, markers in found:
+            rules.setdefault((name, rule), (limit, []))[1].extend(markers)
+    total = 0
+    lines = []
+    for (name, rule), (limit, markers) in rules.items():
+        markers.sort()
+        total += len(markers)
+        worst = min((gap for _, _, gap in markers), default=None)
+        verdict = "PASS" if not markers else "FAIL"
+        tail = f", least gap {worst:.2f} nm" if worst is not None else ""
+        count = f"{len(markers)} gap{'' if len(markers) == 1 else 's'}"
+        print(f"{name} {rule}: {verdict}, {count} below {limit} nm{tail}")
+        for x, y, gap in markers[:args.show]:
+            print(f"  {name} {rule} gap {gap:.2f} nm at ({x:.3f}, {y:.3f}) um")
+        label = rule.replace(" ", "_").replace(",", "")
+        lines.extend(f"{name} {label} {x:.4f} {y:.4f} {gap:.2f}" for x, y, gap in markers)
     if args.markers:
         with open(args.markers, "w") as handle:
             handle.write("# layer rule x_um y_um gap_nm\n")
