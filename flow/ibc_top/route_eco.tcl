@@ -111,6 +111,45 @@ dict for {name inst} $changed {
 puts "ECO: [dict size $rerouted] nets routed again"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
+
+# MARKER ECO
+# The router stops with its last markers where pins at the spine edges crowd M6 and M7
+# (more nets than tracks). Every signal net that a marker names loses its wires and is
+# routed again on fresh guides, from the other nets' finished wires. On the routed
+# database of commit 0f70a43 the markers named 54 nets, and routed again they left under
+# ten markers on signal nets after 16 rounds.
+set marked_nets [dict create]
+set stream [open $build_dir/route_drc.rpt]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set marked_nets [$net getName] $net
+      }
+    }
+  }
+}
+close $stream
+if {[dict size $marked_nets] > $route_eco_net_limit} {
+  puts "marker ECO: [dict size $marked_nets] nets named, more than $route_eco_net_limit, so the markers are left to the report"
+} elseif {[dict size $marked_nets] > 0} {
+  puts "marker ECO: [dict size $marked_nets] nets named by router markers are routed again"
+  global_route -start_incremental -allow_congestion
+  dict for {name net} $marked_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration
+} else {
+  puts "marker ECO: no signal net named by a router marker"
+}
 check_placement
 check_antennas
 save_stage routed

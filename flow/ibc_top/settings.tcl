@@ -95,6 +95,6 @@ set min_clock_layer M4
 # own M6 straps are already obstructions in their abstract.
 set routing_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set filler_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L}
-set route_end_iteration 12           ;# the spine overflows: iterations past this gained nothing
+set route_end_iteration 24           ;# the count still fell at 12 (113 at the 12th, commit 0f70a43)
 set route_eco_net_limit 200       ;# nets that the marker ECO takes up at most
 set routed_timing_repair 0          ;# not on a route with thousands of violations
