@@ -345,8 +345,18 @@ SRAM figures rest on the kit's typical-only SRAM models and are estimates.
      - 17% of die, 178%, 34 edges short
      - 87; 1,793 spacing gaps (M4 to M6)
      - 1272.54 x 332.24 um
+   * - Top, supply vias deduplicated, 24 router rounds, marker ECO (2026-12-29-top-markers)
+     - ibc_top
+     - routed
+     - -275.6 ps SS, +64.3 TT, +143.5 FF (extraction with faults)
+     - -28,788 ps
+     - +34.7 ps SS, +23.7 TT, +9.1 FF
+     - 17% of die, 178%, 48 edges short
+     - 13; 1,797 spacing gaps (M4 to M6)
+     - 1272.54 x 332.24 um
 
-Other records: 2026-12-29-short-edges (the manual's spacings at short edges, power
+Other records: 2026-12-29-top-markers (the spacing check in tiles, the top's
+overlapping supply vias, router rounds and marker ECO), 2026-12-29-short-edges (the manual's spacings at short edges, power
 via keep-outs, the partition's outline ring and abstract, the top's synthesis in one
 make), 2026-12-28-reserved-band (the top's metal spacing faults, the whole-die spacing
 check, marker ECO trials, the partitions' reserved band and result registers), 2026-12-27-repeaters (the top's weak repeaters, resizing on the
