@@ -129,6 +129,90 @@ M6 landings of neighbouring pins meet. The spacing check finds the same two
 M6 line ends at 287.524 um (34 nm). The two abstract markers have no metal
 gap behind them in the GDS (no M6 least-spacing gap at the top).
 
+Sign-off on this layout
+-----------------------
+
+The top by parts (``signoff run signoff/ibc_top.toml -j 4 --only`` every
+check but design, bench, coverage, mutants, drc, lvs and record, 27
+minutes beside other runs):
+
+::
+
+   SIGNOFF FAIL ibc_top (not signed off): 18 passed; failed: routing, levels;
+     open: slack, electrical, goals; not applicable: antenna, rebuilt, faults
+   OPEN  slack        41 of 42 items passed
+     fail setup/func/SS: -0.2749 ns, u_core_reset_sync.rst_n$_DFF_PN0_/QN to
+       u_regs.core_copy[32]$_DFFE_PP_/D; 448 of 31244 endpoints miss, by 27.04 ns in all
+   OPEN  electrical   1 of 13 items passed
+     fail slew/func/SS: 3063 pins over; worst remap115172/B 0.9536 ns (at most 0.32)
+   FAIL  routing      4 of 9 items passed
+     fail shorts: 3 shorts: _14208_ to _14219_ on M6 at 924.942 161.680 um,
+       _14217_ to _14219_ on M6 at 925.758 161.680 um, _16086_ to _16088_ on M6 at 1001.278 161.680 um
+   FAIL  levels       0 of 1 items passed
+     fail ibc_part: no run of its own has judged this GDS
+   PASS  ir           2 of 2 items passed      (ir_drop_pct 0.82)
+   PASS  gatesim      22 of 22 items passed
+
+The worst setup path runs from the core reset synchronizer through nine
+buffers and an OAI221xp5 that drives 19.5 fF at 0.70 ns of slew (369 ps).
+The partition's GDS was written again by this build from the same routed
+database: the file differs from the one that its last whole run judged
+only in the dates of its library and structure records (250 BGNSTR and 1
+BGNLIB record), and ``levels`` asks for a run on this file. The
+partition's whole run on it (``signoff run signoff/ibc_part.toml -j 4
+--record``, 2 h 20 min beside the other runs):
+
+::
+
+   SIGNOFF PASS ibc_part: 28 passed; not applicable: frozen, antenna, levels, goals, faults, record
+   figures: setup_slack_ns=0.03281 hold_slack_ns=0.007565 power_mw=86.654 synth_cells=93787
+
+Its figures in ``runs/signoff.csv`` are the same as the last record's, and
+its mutant check has the same six survivors. After it the top's
+``--only levels`` passes.
+
+The top's drc (``--only drc -j 5``, 6,494 s, 871 of 4,352 windows):
+
+::
+
+   OPEN  drc          3 of 5 items passed
+     fail rule/M6.S.2: 4 of 'Min. horizontal spacing between M6 : 40nm' at (287.54, 171.73),
+       (287.51, 171.73), (287.54, 161.68) and 1 more
+     fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (924.78, 161.68)
+
+On the layout before the reserved band took half of the partitions' height
+it found 257 markers in 9 rules.
+
+The top's lvs, alone (``--only lvs -j 1``, address space held to 38 GB,
+1,169 s):
+
+::
+
+   OPEN  lvs          6 of 7 items passed
+     fail shorts: 2 shorts: _16086_ to _16088_, _14208_ to _14217_ to _14219_
+
+On the layout of commit 0f70a43 it found 22 shorts.
+
+CI, rehearsed from a fresh clone of commit 220c50a with an empty HOME at 6
+threads, beside the two sign-off runs above and the partition's whole run:
+44 passed, 0 failed, 8,429 s (the top's route stage 3,584 s, its spacing
+check 671 s, the top's mutants 1,623 s: 28 of 30 and 17 of 20, the five
+survivors argued in ``runs/2026-12-25-mutant-survivors.rst``). Its routed
+DEF equals the build's byte for byte. Of its own checks on this layout:
+``equiv-ibc_top`` EQUIVALENT, ``scan-shift-ibc_top`` PASS (454 chains,
+199,259 flops), and flat timing FAIL:
+
+::
+
+   corner  mode       WNS ps      TNS ps   hold ps
+   FF      func         81.9         0.0      -8.9
+   FF      shift       471.0         0.0      -8.9
+   SS      func       -309.2    -77438.3       5.7
+   SS      shift       245.1         0.0       5.7
+
+The FF hold misses are the outputs ``axi_araddr[8]``, ``axi_arid[0]`` and
+``axi_araddr[13]`` against their output hold budget.
+
 Not done
 --------
 
